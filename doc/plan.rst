@@ -598,25 +598,33 @@ restarts from there.
      - Takes out the fill, moves the pins, removes the old wires of their nets and routes
        those nets again globally.
      - ``1_pins.odb``
+   * - Decompose
+     - Finds the late net of the R channel (the tag release, on the worst path from
+       ``ddr_rid``) and the register inputs behind it with less than 0.6 ns that depend on
+       the R channel only through it. Their cone is copied once for each value of the late
+       net, with the value propagated, and each input selects between its two copies by
+       the late net. The old cone's gates that drive nothing are removed. New cells are
+       legalized around the others and routed globally.
+     - ``2_decompose.odb``
    * - Repair
      - Repairs slew, capacitance and the hold ends that miss, by sizing and buffering
        alone, with the clock tree and its sinks held. New and resized cells are
        legalized around the others, which are locked for that step. The wires of every
        net whose pins changed or moved are removed, and the nets are routed globally.
-     - ``2_repair.odb``
+     - ``3_repair.odb``
    * - Route
      - Detailed routing of the nets without wires, then antenna checks, each failing one
        followed by diodes and another detailed route, three rounds at most.
-     - ``3_route.odb``
+     - ``4_route.odb``
    * - Timing
-     - Repairs the setup and hold ends that miss on extracted wires, by sizing and
-       buffering alone, as in the repair step. Global routes read the path from
-       ``ddr_rid`` into the bank timers about 0.1 ns better than the routed wires, so
-       setup waits for this step.
-     - ``4_timing.odb``
+     - Repairs setup below 0.2 ns and the hold ends that miss, on extracted wires, by
+       sizing and buffering alone, as in the repair step. Global routes read the R
+       channel's paths about 0.1 ns better than the routed wires, so setup waits for this
+       step.
+     - ``5_timing.odb``
    * - Route again
      - As the route step, for the nets that the timing step changed.
-     - ``5_route.odb``
+     - ``6_route.odb``
    * - Finish
      - Fill, supply connections, timing on extracted wires, then DEF, netlist and GDS.
      - ``final.odb``

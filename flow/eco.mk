@@ -7,10 +7,11 @@ REVB_SDC := constraints/mseq_revb_func.sdc constraints/mseq_revb_shift.sdc
 REVB_SCRIPTS := flow/eco_load.tcl flow/route.tcl flow/modes.tcl $(REVB_SDC)
 
 REVB_PINS_DB := $(REVB_DIR)/1_pins.odb
-REVB_REPAIR_DB := $(REVB_DIR)/2_repair.odb
-REVB_ROUTE_DB := $(REVB_DIR)/3_route.odb
-REVB_TIMING_DB := $(REVB_DIR)/4_timing.odb
-REVB_REROUTE_DB := $(REVB_DIR)/5_route.odb
+REVB_DECOMPOSE_DB := $(REVB_DIR)/2_decompose.odb
+REVB_REPAIR_DB := $(REVB_DIR)/3_repair.odb
+REVB_ROUTE_DB := $(REVB_DIR)/4_route.odb
+REVB_TIMING_DB := $(REVB_DIR)/5_timing.odb
+REVB_REROUTE_DB := $(REVB_DIR)/6_route.odb
 REVB_DB := $(REVB_DIR)/final.odb
 REVB_DEF := $(REVB_DIR)/final.def
 REVB_NETLIST := $(REVB_DIR)/final.v

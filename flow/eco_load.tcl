@@ -179,10 +179,23 @@ proc clock_tree_record {} {
   lsort -index 0 $record
 }
 
+# Repair moves neighbours of the cells it inserts, so the tree's cells and
+# sinks are also locked in place while it is held.
 proc hold_clock_tree {on} {
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     $net setDoNotTouch $on
-    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch $on }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      $inst setDoNotTouch $on
+      if {$on && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend ::clock_tree_locked $inst
+      }
+    }
+  }
+  if {!$on && [info exists ::clock_tree_locked]} {
+    foreach inst [lsort -unique $::clock_tree_locked] { $inst setPlacementStatus PLACED }
+    unset ::clock_tree_locked
   }
 }

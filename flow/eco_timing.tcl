@@ -10,18 +10,19 @@ read_extracted $reports/timing
 timing_report $reports/timing_before.rpt
 
 # REPAIR
-# Setup and hold repair run only where an end misses, in either mode. Called
-# on a design that met, setup repair still resized about 240 cells. Setup
-# repair sizes and buffers alone and aims 0.05 ns past zero, without which it
-# stopped 0.02 ns short on the bank timer path.
+# Setup is repaired below 0.2 ns, because sign-off's extraction has read
+# the R channel's paths up to 0.08 ns apart from this one, and a later metal
+# change needs room. Hold is repaired only where an end misses. Both size and
+# buffer alone.
+set setup_aim 0.2
 set clock_tree [clock_tree_record]
 set before [cell_snapshot]
 hold_clock_tree 1
 global_route -start_incremental
 
-if {[worst_slack_of_modes max] < 0.0} {
+if {[worst_slack_of_modes max] < $setup_aim} {
   repair_timing -setup -sequence "sizeup,sizedown,buffer,unbuffer" -skip_pin_swap -skip_gate_cloning \
-    -setup_margin 0.05
+    -setup_margin $setup_aim
 }
 if {[worst_slack_of_modes min] < 0.0} {
   repair_timing -hold -skip_pin_swap -skip_gate_cloning -skip_last_gasp -hold_margin 0.0
