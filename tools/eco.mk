@@ -19,7 +19,10 @@ $(REVB_PINS_DB): $(FINAL_DB) flow/eco_pins.tcl $(REVB_SCRIPTS) $(SRAM_LIBS)
 	mkdir -p $(REVB_REPORTS)
 	$(call ECO_RUN,$(FINAL_DB),flow/eco_pins.tcl)
 
-$(REVB_REPAIR_DB): $(REVB_PINS_DB) flow/eco_repair.tcl $(REVB_SCRIPTS)
+$(REVB_DECOMPOSE_DB): $(REVB_PINS_DB) flow/eco_decompose.tcl $(REVB_SCRIPTS)
+	$(call ECO_RUN,$<,flow/eco_decompose.tcl)
+
+$(REVB_REPAIR_DB): $(REVB_DECOMPOSE_DB) flow/eco_repair.tcl $(REVB_SCRIPTS)
 	$(call ECO_RUN,$<,flow/eco_repair.tcl)
 
 $(REVB_ROUTE_DB): $(REVB_REPAIR_DB) flow/eco_route.tcl $(REVB_SCRIPTS)
