@@ -15,6 +15,7 @@ include tools/check.mk
 include tools/env.mk
 include tools/eco.mk
 include tools/views.mk
+include tools/models.mk
 
 .PHONY: help ci lock bench bench-ci early model model-case signoff views clean
 
@@ -30,6 +31,8 @@ help:
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
 	@echo "make signoff     both revisions from a clean build to GDS, then sign-off"
 	@echo "make views       hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make check-models       each Liberty model against the block's flat timing, port by port"
+	@echo "make check-models-case  a broken model, which must fail"
 	@echo "make check-notch-pins  the notch pins in the final DEF and the LEF abstract"
 
 # LANDING CHECKS
@@ -58,7 +61,7 @@ signoff:
 	$(MAKE) final
 	$(MAKE) revb
 	$(MAKE) views
-	$(MAKE) check-floorplan check-clock-tree check-notch-pins check-view-sdc-case
+	$(MAKE) check-floorplan check-clock-tree check-notch-pins check-view-sdc-case check-models check-models-case
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
 	$(MAKE) check-revb
 	status=0; \
