@@ -203,8 +203,10 @@ register's clock pin whose arrival is the mean of its clock's registers at every
 the chip's tree is balanced to it. With the 5% derates, setup counts from the late
 arrival and hold from the early one. In flat timing the common-path credit between the
 reference register and a port's own register can move an output's slack by up to
-0.09 ns from sign-off's figures. The Liberty models do not use these budgets: their arcs
-count from the block's clock pin and include the insertion delay.
+0.09 ns from sign-off's figures. The Liberty models' arcs count from the block's clock
+pin and include the insertion delay, so a model is used with the budgets of its own
+corner, which count from the reference register's measured arrival (below, under
+Hand-off views).
 
 Every AXI and sample port is registered at the boundary. The one exception is the RLAST
 handshake: ``ddr_rvalid``, ``ddr_rlast`` and ``ddr_rid`` also name a freed read tag in the
@@ -257,18 +259,131 @@ views-revb`` for one). Each folder holds:
   with the measured reference pins, and read back alone to the same slack at every
   corner,
 - for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, a Liberty model of the
-  functional mode (``mseq_CORNER.lib``) and the SPEF extracted with the kit's max, nom
-  and min rules (``mseq_CORNER.spef``).
+  functional mode (``mseq_CORNER.lib``), the constraints that go with it
+  (``mseq_model_CORNER.sdc``) and the SPEF extracted with the kit's max, nom and min
+  rules (``mseq_CORNER.spef``).
 
 Each Liberty model is written in a session with its corner alone, from the functional
 constraints without driving cells. The models leave out the exceptions that end inside
 the block (the register handshake's bounded crossings), so they may be tighter than the
 block on those paths.
 
+Using the Liberty models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model has one clock pin for each clock and no tree behind it. The port budgets, which
+count from the edge at a reference register, must therefore be given as plain delays from
+the clock pin, and these depend on the corner. ``mseq_model_CORNER.sdc`` holds them,
+written from flat timing of the view's netlist and SPEF, together with the clocks,
+uncertainty, derates, driving cell and loads of the functional constraints. A chip that
+uses a model must add the same to its own constraints:
+
+- An input's ``-max`` delay is its budget plus the reference's late arrival, and its
+  ``-min`` delay (0 ns in the budgets) plus the early arrival.
+- An output's ``-max`` delay is its budget minus the early arrival, and its ``-min``
+  delay (0 ns) minus the late arrival.
+- The bounds that ignore clock latency (both resets and ``scan_en`` into ``cfg_clk``)
+  are shortened by the latest insertion, from the clock pin, among the registers that
+  each port reaches, because the model's setup arcs already have that insertion taken
+  off.
+- The 5% derates apply to the model's delay arcs, which carry none. Its setup and hold
+  arcs already hold them.
+
+.. list-table:: Reference arrivals in the model constraints, early / late (ns, run 20)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, base
+     - ``core_clk``, revision B
+     - ``cfg_clk``, both
+   * - ss_100C_1v60
+     - 3.241 / 3.582
+     - 3.240 / 3.581
+     - 0.842 / 0.931
+   * - tt_025C_1v80
+     - 1.793 / 1.982
+     - 1.793 / 1.982
+     - 0.473 / 0.523
+   * - ff_n40C_1v95
+     - 1.208 / 1.336
+     - 1.208 / 1.336
+     - 0.320 / 0.354
+
+The arrivals include the 5% derates and the driving cell at the clock pin. Counting every
+budget from the mean arrival instead reads each input about 0.17 ns better than the block
+at ss, in setup and in hold, and the reset bounds as written read the resets 3.3 ns
+better (run 20).
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-models`` times each model alone in a testbench under its own constraints,
+and the block flat from ``mseq.v``, the corner's SPEF and ``mseq_func.sdc``. For every
+port bit and clock it compares the worst setup and hold slack. The model fails if it
+reads more than 10 ps better than the block anywhere, or has no path where the block
+has one. Both revisions pass at every corner. The table gives the worst difference,
+model slack minus flat slack, over each interface's inputs and outputs. A positive figure
+is a model that reads better than the block, and a negative one pessimism. Revision B's
+figures are from release 1.0's layout and will change with its ECO.
+
+.. list-table:: Worst model minus flat slack, setup / hold (ns, run 20)
+   :header-rows: 1
+
+   * - Revision, corner
+     - ``ddr_``
+     - ``s_axis_``
+     - ``m_axis_``
+     - ``reg_``
+     - Others
+   * - Base, ss
+     - +0.000 / +0.009
+     - +0.000 / +0.008
+     - -0.170 / -0.166
+     - +0.001 / +0.001
+     - +0.001 / +0.001
+   * - Base, tt
+     - +0.000 / +0.005
+     - +0.000 / +0.005
+     - -0.093 / -0.092
+     - +0.001 / +0.001
+     - +0.001 / +0.001
+   * - Base, ff
+     - +0.000 / +0.003
+     - +0.000 / +0.003
+     - -0.063 / -0.061
+     - +0.001 / +0.001
+     - +0.000 / +0.001
+   * - Revision B, ss
+     - +0.000 / +0.009
+     - +0.000 / +0.008
+     - -0.164 / -0.163
+     - +0.001 / +0.001
+     - +0.001 / +0.001
+   * - Revision B, tt
+     - +0.000 / +0.005
+     - +0.000 / +0.005
+     - -0.092 / -0.089
+     - +0.001 / +0.001
+     - +0.001 / +0.001
+   * - Revision B, ff
+     - +0.000 / +0.003
+     - +0.000 / +0.003
+     - -0.060 / -0.061
+     - +0.001 / +0.001
+     - +0.000 / +0.001
+
+Inputs agree with the block to within about 10 ps either way. Every output reads worse in the model, by up
+to 0.216 ns at ss, 0.120 ns at tt and 0.078 ns at ff (``ddr_awaddr[14]``, setup). Flat
+timing credits the clock path that an output's register shares with the reference
+register (0.206 ns of clock reconvergence pessimism for ``ddr_awaddr[14]`` at ss). The
+model has a single clock pin and cannot see that shared path. The ``reg_`` outputs, on
+the short ``cfg_clk`` tree, lose at most 0.092 ns.
+
 What is estimated or not signed off
 -----------------------------------
 
 - SRAM timing, power and IR drop rest on the kit's typical-only Liberty view and the
   5 mW figure, so they are estimates at every corner.
-- The Liberty models were not compared with the block's timing at a chip level.
+- The Liberty models are compared with the block's flat timing at its own ports (under
+  Hand-off views), not in a chip's timing.
 - The LEF abstract was checked for pin access, not routed to at a chip level.

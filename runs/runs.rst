@@ -279,3 +279,13 @@ without taps and macros.
      - 0 (sign-off)
      - 0.600
      - 41.44% (sign-off)
+   * - `20 <20_model_check.rst>`_ Liberty models against flat timing, both revisions
+     - 79aa01c, release 1.0 views
+     - model check, every corner passes
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
