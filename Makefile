@@ -90,3 +90,16 @@ picture: $(SIGNOFF_DEF) flow/image.tcl
 	  LAYOUT_IMAGE=$(BUILD)/mseq_routed_full.png LAYOUT_RESOLUTION=0.5 LAYOUT_ROUTING="met3 met4" \
 	  openroad -no_init -exit flow/image.tcl
 	convert $(BUILD)/mseq_routed_full.png -resize 800x -colors 32 -strip doc/images/mseq_routed.png
+
+# R CHANNEL CONE PICTURE
+# Revision B's busy lookup (yellow), the cone behind the tag release or its
+# copies and selectors (cyan), the register inputs (red) and the R channel's
+# pins (green). CONE_DEF draws another layout with the same list, such as
+# release 1.0's.
+CONE_DEF ?= $(REVB_DEF)
+CONE_IMAGE ?= runs/images/revb_cone_after.png
+
+.PHONY: cone-picture
+cone-picture: $(REVB_DEF) scripts/cone_picture.py $(SRAM_LEFS)
+	python3 scripts/cone_picture.py $(CONE_DEF) $(REVB_REPORTS)/decompose_cone.txt $(CONE_IMAGE) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --cone-pattern 'decompose_*'
