@@ -7,7 +7,8 @@ shown with a concrete failing case, and the plan and the interface document carr
 fixes. Rows P1 to P13 come from the plan review (P13 was not taken), S1 to S6 from the
 second review, and A1 and A2 were found while the interface document was derived. Rows
 C1 to C10 come from the closure of the base revision: a review of the tag release that
-fixed A2, the protocol model, and bench runs written from the specification.
+fixed A2, the protocol model, and bench runs written from the specification. Rows R1 to
+R6 come from the review of release 1.0.
 
 Testbench runs are named as the testbench names them (workload, limit_jumps,
 boundaries, delay_limits, errors, overflow, table, resets, reset_random, register,
@@ -308,3 +309,55 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - The seven-cycle bound of the specification's Issue section now requires the queue
        and the AR register ahead of the request to be empty.
      - The bench's seven-cycle assertion, which does not judge this case
+   * - R1
+     - Revision B's flow timing read -0.012 ns at ss on the path from ``ddr_rid`` into
+       the bank timers, where sign-off read +0.046 ns. The pass rested on the 0.058 ns
+       between the two extractions.
+     - High
+     - The ECO decomposes the cone behind the tag release: each of the 53 register
+       inputs that depend on the R channel only through it selects between two copies
+       of its cone by the tag release. Setup is repaired below 0.2 ns after routing.
+     - Run 21: flow +0.177 ns at ss and ff, sign-off +0.253 ns. ``make check-revb``
+       (equivalence), sign-off's equiv, rtl and frozen checks
+   * - R2
+     - The Liberty models were never compared with flat timing. Used with the budgets
+       counted from the mean clock arrival, revision B's ss model read ``ddr_rid[0]``
+       0.17 ns better than flat timing.
+     - High
+     - The views hold a constraints file for each model and corner that counts each
+       budget from the reference register's late or early arrival, as flat timing does.
+       ``make check-models`` compares every port bit at every corner with a 10 ps
+       tolerance.
+     - Run 20, ``make check-models`` and ``make check-models-case`` (a model with one
+       input's arcs removed and one output's delays scaled)
+   * - R3
+     - Release 1.0's own ``make signoff`` (run 18) failed revision B's record check.
+     - Medium
+     - The figures of the changed layout were recorded before the release run, and one
+       ``make signoff`` from a clean checkout builds, checks and signs off both.
+     - Run 22
+   * - R4
+     - In release 1.0, 24 endpoints of revision B had less than +0.15 ns at ss, all from
+       ``ddr_rid[0]`` or ``ddr_rid[1]`` into the bank timers, with ``u_rob.record_slot[1]``
+       next at +0.153 ns. A fix of the worst seven alone would leave the rest.
+     - Medium
+     - The decomposition covers every register input behind the tag release with less
+       than 0.6 ns, not only the worst. The inputs that the R channel also reaches around
+       the tag release (the tag busy bits) keep their cone.
+     - Run 21: worst end +0.253 ns at sign-off, the busy bits at +0.260 ns
+   * - R5
+     - The bench's check that a read waiting in the AR register was due was never seen to
+       fail on a bad input.
+     - Low
+     - None in this release. The bench is held by the specification's lock, so it stays
+       listed as open.
+     - Not covered
+   * - R6
+     - Sign-off's frozen logic item admits only sizes, buffers, inverter pairs, cloned gates
+       and pin swaps, so it reads the decomposition of row R1 as changed logic.
+     - Low
+     - The 52 registers whose logic it names (the bank timers, ``ddr_arvalid``,
+       ``record_slot[1]``, ``tag_next[1]`` and ``[3]``) are listed under revision B's
+       frozen exceptions with the reason. Their next state is proved equal to the
+       synthesized netlist and the RTL.
+     - Sign-off's equiv and rtl checks, ``make equiv-revb``

@@ -197,8 +197,9 @@ edge, and an output is needed that long before the next one. Every budget counts
 the clock edge as it arrives at the block's registers, not from the edge at the block's
 clock pin: the delivered constraints name, with ``-clock`` and ``-reference_pin``, one
 register's clock pin whose arrival is the mean of its clock's registers at every corner
-(``u_sched.queue[14][31]$_DFFE_PP_/CLK`` for ``core_clk`` and
-``u_cfg_port.cfg_write_data[29]$_DFFE_PP_/CLK`` for ``cfg_clk`` in the base). The 6.0 ns
+(in release 1.0's views ``u_wstage.write_completed[21]$_DFFE_PP0P_/CLK`` in the base
+and ``[24]`` in revision B for ``core_clk``, and ``u_cfg_port.reg_rdata[8]$_DFFE_PP0P_/CLK``
+for ``cfg_clk``). The 6.0 ns
 ``ddr_`` budget thus already includes the block's insertion delay of about 3.5 ns, and
 the chip's tree is balanced to it. With the 5% derates, setup counts from the late
 arrival and hold from the early one. In flat timing the common-path credit between the
@@ -210,7 +211,9 @@ Hand-off views).
 
 Every AXI and sample port is registered at the boundary. The one exception is the RLAST
 handshake: ``ddr_rvalid``, ``ddr_rlast`` and ``ddr_rid`` also name a freed read tag in the
-AR register, through a lookup of the tag's busy bit that ends at about 60 flops.
+AR register, through a lookup of the tag's busy bit that ends at about 60 flops. In
+revision B the cone behind that lookup is decomposed, so that the tag release selects
+directly in front of 53 of those flops (run 21).
 
 Resets
 ------
