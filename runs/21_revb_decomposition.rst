@@ -210,7 +210,7 @@ Results
      - +0.119
    * - Cells added, removed, resized, moved (sign-off)
      - 109, 0, 181, 95
-     - see run 22
+     - 463, 98, 159, 87
    * - Disturbance (sign-off, at most 5%)
      - 0.731%
      - 1.532%

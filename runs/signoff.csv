@@ -22,17 +22,17 @@ mseq-revb,bench_in_samples_per_cycle,4
 mseq-revb,bench_out_samples_per_cycle,4
 mseq-revb,bench_window_end_ns,55902.8
 mseq-revb,bench_window_start_ns,15900.8
-mseq-revb,cell_area_um2,600153
+mseq-revb,cell_area_um2,601626
 mseq-revb,core_area_um2,8.04314e+06
 mseq-revb,die_area_um2,8.1696e+06
-mseq-revb,disturbance_pct,0.730786
+mseq-revb,disturbance_pct,1.53198
 mseq-revb,excepted_endpoints,768
 mseq-revb,exceptions,15
-mseq-revb,hold_slack_ns,0.11951
+mseq-revb,hold_slack_ns,0.119399
 mseq-revb,max_delays_ns,13.333
 mseq-revb,period_ns,13.333
-mseq-revb,power_mw,161.152
-mseq-revb,setup_slack_ns,0.046287
+mseq-revb,power_mw,161.165
+mseq-revb,setup_slack_ns,0.252495
 mseq-revb,synth_cells,39297
 mseq-revb,timed_endpoints,62904
-mseq-revb,wire_length_um,3.44984e+06
+mseq-revb,wire_length_um,3.45453e+06
