@@ -292,7 +292,7 @@ uses a model must add the same to its own constraints:
 - The 5% derates apply to the model's delay arcs, which carry none. Its setup and hold
   arcs already hold them.
 
-.. list-table:: Reference arrivals in the model constraints, early / late (ns, run 20)
+.. list-table:: Reference arrivals in the model constraints, early / late (ns, runs 20 and 22)
    :header-rows: 1
 
    * - Corner
@@ -326,10 +326,11 @@ port bit and clock it compares the worst setup and hold slack. The model fails i
 reads more than 10 ps better than the block anywhere, or has no path where the block
 has one. Both revisions pass at every corner. The table gives the worst difference,
 model slack minus flat slack, over each interface's inputs and outputs. A positive figure
-is a model that reads better than the block, and a negative one pessimism. Revision B's
-figures are from release 1.0's layout and will change with its ECO.
+is a model that reads better than the block, and a negative one pessimism. The figures are
+from the check in run 22's ``make signoff``. The base's equal those of run 20 on release
+1.0's layout, and revision B's moved by at most 2 ps with its ECO.
 
-.. list-table:: Worst model minus flat slack, setup / hold (ns, run 20)
+.. list-table:: Worst model minus flat slack, setup / hold (ns, run 22)
    :header-rows: 1
 
    * - Revision, corner
@@ -359,13 +360,13 @@ figures are from release 1.0's layout and will change with its ECO.
    * - Revision B, ss
      - +0.000 / +0.009
      - +0.000 / +0.008
-     - -0.164 / -0.163
+     - -0.164 / -0.165
      - +0.001 / +0.001
      - +0.001 / +0.001
    * - Revision B, tt
      - +0.000 / +0.005
      - +0.000 / +0.005
-     - -0.092 / -0.089
+     - -0.092 / -0.090
      - +0.001 / +0.001
      - +0.001 / +0.001
    * - Revision B, ff

@@ -289,3 +289,33 @@ without taps and macros.
      - not measured
      - not measured
      - not measured
+   * - `21 <21_revb_decomposition.rst>`_ revision B, cone decomposed on the tag release
+     - 6a55be0
+     - final report; sign-off of the same layout
+     - +0.177 (+0.253 sign-off)
+     - 0
+     - +0.032 (both modes); +0.119 sign-off
+     - not recorded
+     - 0 (sign-off)
+     - 0.602
+     - 41.46% (sign-off)
+   * - `22 <22_release_1_1.rst>`_ make signoff and release, base
+     - eed63a3
+     - sign-off and --release, SIGNOFF PASS
+     - +1.262
+     - 0
+     - +0.119
+     - not recorded
+     - 0 (sign-off)
+     - 0.598
+     - 41.42% (sign-off)
+   * - `22 <22_release_1_1.rst>`_ make signoff and release, revision B
+     - eed63a3
+     - sign-off and --release, SIGNOFF PASS
+     - +0.253
+     - 0
+     - +0.119
+     - not recorded
+     - 0 (sign-off)
+     - 0.602
+     - 41.46% (sign-off)
