@@ -12,51 +12,76 @@ sample output to the south edge and meets tighter port budgets.
 
 ![Routed layout](doc/images/mseq_routed.png)
 
-The routed base revision of run 18: macros (pink), standard cells (grey), and met3
-(green) and met4 (red) wires, drawn by `make picture` from the final DEF.
+The routed base revision of run 18, which run 22 rebuilt unchanged: macros (pink),
+standard cells (grey), and met3 (green) and met4 (red) wires, drawn by `make picture`
+from the final DEF.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit of this README. Its layouts are those that one `make signoff`
-built from a clean clone of commit d1a0065 (run 18); the commits after it change only
-`runs/`, `doc/` and this file. On those layouts `signoff run --release` gave:
+Release 1.1 is the commit of this README. Its layouts are those that one `make signoff`
+built from a clean clone of commit eed63a3 (run 22), with the project's own checks on
+both revisions; the commits after it change only `runs/`, `doc/` and this file.
 
-| Configuration | Release run | Verdict |
+| Configuration | `make signoff` (run 22) | `signoff run --release` (run 22) |
 |---|---|---|
-| `signoff/mseq.toml`, base | run 19 | SIGNOFF PASS, 30 checks |
-| `signoff/mseq_revb.toml`, revision B | run 19 | SIGNOFF PASS, 31 checks (frozen included) |
+| `signoff/mseq.toml`, base | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| `signoff/mseq_revb.toml`, revision B | SIGNOFF PASS, 31 checks (frozen included) | SIGNOFF PASS, 31 checks |
 
-Run 18's `make signoff` itself gave SIGNOFF PASS for the base, and for revision B
-failed only its record check, before its disturbance figure was recorded (see Open).
 Nothing stands in `signoff/pending`. The SRAM figures are estimates on the kit's
 typical-only view.
 
+Changes since release 1.0:
+
+- Revision B's ECO gained a step that decomposes the R channel's cone on the tag release
+  (`flow/eco_decompose.tcl`). Each of the 53 register inputs that depend on the R
+  channel only through the tag release now selects between two copies of its cone, so
+  the late net passes three stages instead of four slower ones. Setup at ss went from
+  +0.046 to +0.253 ns in sign-off, and from -0.012 to +0.177 ns in the flow's own
+  extraction at ss and ff (run 21). The ECO touches 1.53% of the cells.
+- The setup repair after routing aims at 0.2 ns, and repair locks the clock tree's cells
+  in place while it runs.
+- The 52 registers behind the decomposition are listed under revision B's frozen
+  exceptions, because sign-off's frozen logic item admits no restructuring. Sign-off's
+  equiv and rtl checks and the project's equivalence job prove their next state.
+- Each revision's hand-off views hold a constraints file for each Liberty model and
+  corner, whose budgets count from the reference register's measured arrival.
+  `make check-models` compares every port bit of both revisions at every corner with
+  flat timing, within 10 ps, and `make signoff` runs it with its broken case (run 20).
+- The specification's lock now holds the testbench and the reference model, which this
+  release leaves as they were at release 1.0.
+
+Release 1.0 stays buildable from commit 81fbbf8, whose README gives its runs (18 and
+19) and figures. The base revision is built by the same scripts in both releases and
+keeps its figures.
+
 ## Targets and results
 
-Figures are sign-off's, from the whole runs of `make signoff` in run 18 (commit d1a0065)
-and the release runs of run 19, which gave the same figures, with extracted parasitics
-and 5% derates, unless a row says otherwise. The project's own checks ran in the same
-`make signoff`.
+Figures are sign-off's, from the whole runs of `make signoff` in run 22 (commit
+eed63a3) and its release runs, which gave the same figures, with extracted
+parasitics and 5% derates, unless a row says otherwise. The project's own checks ran in
+the same `make signoff`.
 
 | Target | Specification | Base | Revision B | Source |
 |---|---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz (13.333 ns) | met, with the revision's budgets | +1.262 ns | +0.046 ns | sign-off |
-| Hold at ff_n40C_1v95, both modes | met | +0.119 ns | +0.120 ns | sign-off |
+| Setup at ss_100C_1v60, 75 MHz (13.333 ns) | met, with the revision's budgets | +1.262 ns | +0.253 ns | sign-off |
+| Revision B's setup margin | +0.15 ns in sign-off, no end negative in the flow's timing at ss or ff | not set | +0.253 ns; flow +0.177 ns | sign-off, flow's final report |
+| Hold at ff_n40C_1v95, both modes | met | +0.119 ns | +0.119 ns | sign-off |
 | AXI4 master budget, input and output | 6.0 ns; 7.3 ns | met | met | sign-off (port budgets) |
 | Sample output budget | 5.3 ns; 6.7 ns | met | met | sign-off (port budgets) |
 | Sample input 5.3 ns, register port 16 ns, shift 40% | met | met | met | sign-off (port budgets) |
-| Core insertion delay at ss (register and SRAM clock pins) | 3.5 ns within 0.1 ns | 3.473 ns | 3.471 ns | clock tree script |
-| Sink window at ss | 0.6 ns | 0.262 ns | 0.268 ns | clock tree script |
+| Core insertion delay at ss (register and SRAM clock pins) | 3.5 ns within 0.1 ns | 3.473 ns | 3.474 ns | clock tree script |
+| Sink window at ss | 0.6 ns | 0.262 ns | 0.248 ns | clock tree script |
 | Utilization (cells, taps, macros over the notched core) | 46% | 45.8% | base placement | floorplan check |
 | Outline (die area, width, height) | 8,169,600 um2, 2,960 um, 2,760 um | met | met | sign-off goals |
 | Static IR drop per rail, 5 mW per SRAM | 3% | 0.046% (0.82 mV) | 0.046% | sign-off, fed at the met5 pins |
 | Power on the workload, tt | none | 160.3 mW | 161.2 mW | sign-off (estimate) |
+| Liberty models against flat timing, every port bit, setup and hold, three corners | model never more than 10 ps better | met (0 misses) | met (0 misses) | `make check-models` |
 | Throughput, input and output | 4.0 samples per cycle each | 4.0 and 4.0 | 4.0 and 4.0 | bench run workload |
 | Full rate up to a read latency of | under 24 x NUM_TAGS (648) | 647 cycles | same RTL | bench run tag_limit |
 | Standard cells | about 35,000 | 39,297 after synthesis | same netlist | synthesis, NUM_TAGS 27 |
 | Read tags | 16 to 32 accepted | 27 | 27 | the specification's slot analysis |
-| Disturbance (cells added, removed, resized, moved) | at most 5% | none | 0.73% (109, 0, 181, 95) | sign-off goal |
-| Clock tree, macros, logic, outline, other pins | frozen | none | unchanged | sign-off frozen check, pin check |
+| Disturbance (cells added, removed, resized, moved) | at most 5% | none | 1.53% (463, 98, 159, 87) | sign-off goal |
+| Clock tree, macros, logic, outline, other pins | frozen | none | unchanged; 52 decomposed registers proved equal | sign-off frozen, equiv and rtl checks, pin check |
 | Coverage, lines and branches | 90% | 99.7% and 99.6% | same bench | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same bench | sign-off |
 
@@ -87,12 +112,15 @@ Closed:
 - Core clock tree at 3.473 ns mean insertion and a 0.262 ns window at ss, over register
   and SRAM clock pins, with the 408 clock gates given apart (runs 07 to 11).
 - Both revisions from one `make signoff` on a clean checkout, with the project's own
-  checks on both (run 18): SIGNOFF PASS for the base; revision B passed every check
-  but its record, which lacked the disturbance figure (see Open). The whole
-  `--release` runs of both on the same layouts gave SIGNOFF PASS (run 19).
+  checks on both, each SIGNOFF PASS, and the whole `--release` runs of both on
+  the same layouts (run 22).
 - Revision B as a scripted ECO on the base's routed database (`make revb`): pins moved
-  in order to the south edge's east half, setup repaired on extracted wires, 0.73% of
-  the cells touched, clock tree and logic unchanged (runs 13 to 17).
+  in order to the south edge's east half, the R channel's cone decomposed on the tag
+  release, setup repaired on extracted wires, 1.53% of the cells touched, clock tree
+  unchanged and logic proved equal (runs 13 to 17 and 21). Setup at ss is +0.253 ns in
+  sign-off and +0.177 ns in the flow's own extraction.
+- The Liberty models of both revisions agree with flat timing at every port bit and
+  corner within 10 ps, used with the model constraints that the views ship (run 20).
 - Hand-off views of both revisions (`make views`), with a LEF abstract that leaves the
   notch free and plain SDC for each mode (run 10).
 - The project's own checks: floorplan and utilization, clock tree at every corner and
@@ -102,14 +130,13 @@ Closed:
 
 Open:
 
-- In run 18's `make signoff`, revision B's sign-off failed its record check alone,
-  because its disturbance figure had not been recorded in `runs/signoff.csv`. The
-  figure was recorded on the same layout and revision B's whole `--release` run then
-  passed (run 19), but no second `make signoff` of both revisions ran after that
-  commit.
-- Revision B keeps only +0.046 ns of setup slack at ss, on the path from `ddr_rid` into
-  the scheduler's bank timers that the RLAST handshake opened. Sizing and buffering
-  alone reached no more.
+- Sign-off's frozen logic item admits only sizes, buffers, inverter pairs, cloned gates
+  and pin swaps. Revision B lists the 52 registers behind its decomposition under the
+  frozen exceptions with that reason; their next state is proved by sign-off's equiv and
+  rtl checks and by `make equiv-revb`, not by the frozen check (review row R6).
+- Revision B's worst ends are still the R channel's (+0.253 ns into a bank timer, the
+  tag busy bits at +0.260 ns). The tag busy bits keep their cone, because the R channel
+  reaches them around the tag release too.
 - Global routing of the base ends 36 gcell edges over the routing reserve at the west
   mouth of the reorder buffer's read band, all with free tracks; detailed routing
   closes them (run 11).
@@ -125,12 +152,19 @@ Open:
   bank (row C9); the pipeline model covers it.
 - The bench cannot tell from the ports every read that waits in the AR register. Its
   check that such a read's request was due has not been seen to fail on a bad input.
+  The bench is held by the specification's lock in this release, so it stays open
+  (review row R5).
 - SRAM timing and power rest on the kit's typical-only view, so those figures are
   estimates. The IR drop is the block's own share, fed at its met5 pins; the chip
   grid's drop adds to it.
 - The LEF abstract's SIZE is the bounding box, because the kit has no OVERLAP layer;
-  the chip floorplan must let the DDR controller into the notch. The Liberty models
-  leave out the exceptions inside the block and were not compared with flat timing.
+  the chip floorplan must let the DDR controller into the notch.
+- The Liberty models are checked in the layout tool's own timer only, in the functional
+  mode only. Their outputs read up to 0.216 ns worse than flat timing at ss, because a
+  model cannot credit the clock path that an output's register shares with the
+  reference register. Their clock-to-output arcs carry no derate, so a chip must apply
+  its own 5% to them, as the model constraints do. Flat timing of the views' netlist
+  leaves out the antenna diodes' pin load (run 20).
 - The router's own checker marks the 398 pins on the notch's inner edges; each marker
   is the pin touching the database's notch obstruction, and the notch pin check shows
   every pin reachable (run 10). Sign-off counts none.
@@ -153,7 +187,9 @@ the hand-off views, runs the project's own checks on each final layout and then 
 whole sign-off of each. `make revb` runs the ECO of revision B on the base's routed
 database. `make views` writes the hand-off views of both revisions to
 `build/views/base` and `build/views/revb` (GDS, LEF, a Liberty model and SPEF for each
-corner, netlist, plain SDC for each mode). `make model` runs the protocol models, and
+corner with the constraints to use it with, netlist, plain SDC for each mode), and
+`make check-models` holds each model to flat timing. `make cone-picture` draws revision
+B's R-channel cone. `make model` runs the protocol models, and
 `make help` lists the targets. The integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
