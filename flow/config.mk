@@ -51,6 +51,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_FIRST_STAGE = *_sync.meta*
 
+# SPARES
+# Clusters of spare cells join the design after global placement, so that
+# the resizer sees their loads and the tree builder their flops.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3

@@ -1,3 +1,10 @@
+# SPARES
+# Once legalized, the spare clusters are held where the pool's list puts
+# them, so that the tree, repair and the ECO move none of them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # GUARDS
 # The flow stops at placement on an endpoint that no constraint times or on a
 # supply net that is not one connected grid.
