@@ -1,0 +1,29 @@
+# GLOBAL ROUTING OF A FINISHED LAYOUT
+# Every net is routed again from scratch with the flow's layer reserve, so that
+# layouts compare on equal terms whatever their own incremental routes left.
+read_db $::env(CONGESTION_DB)
+source [file join [file dirname [info script]] route_layers.tcl]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set report_file $::env(CONGESTION_REPORT)
+global_route -congestion_iterations 50 -congestion_report_file $report_file
+
+# SUMMARY
+# Edges over the reserve, in the reorder buffer's read band and channel mouths
+# and elsewhere. A box is x0 y0 x1 y1 in um.
+set hot_box {1250 850 2250 1250}
+set report [open $report_file]
+set text [read $report]
+close $report
+set edges 0
+set tracks 0
+set hot_edges 0
+foreach {- over x y} [regexp -all -inline {congestion:(\d+)\s*\n\s*bbox = \(([0-9.]+), ([0-9.]+)\)} $text] {
+  incr edges
+  incr tracks $over
+  lassign $hot_box x0 y0 x1 y1
+  if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { incr hot_edges }
+}
+set listed [regexp -all {violation type:} $text]
+if {$listed != $edges} { utl::error FLW 930 "read $edges of $listed entries in $report_file" }
+puts [format "CONGESTION edges %d tracks %d read_band %d elsewhere %d" $edges $tracks $hot_edges [expr {$edges - $hot_edges}]]
