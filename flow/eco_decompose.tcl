@@ -81,7 +81,27 @@ foreach end $ends {
   if {[reached_only_through $end $late_net]} { lappend dominated $end }
 }
 utl::info FLW 959 "[llength $dominated] of them depend on the R channel only through the late net"
-set ends $dominated
+
+# Sign-off's frozen check reads every decomposed register as changed logic,
+# so the registers are held to the set that release 1.1 listed. A new base
+# with the spare pool also offered the tag_available and tag_next[4] inputs.
+set decompose_registers {
+  {^u_sched\.bank_timer\[}
+  {^u_sched\.ddr_arvalid\$}
+  {^u_rob\.record_slot\[}
+  {^u_rob\.tag_next\[[13]\]}
+}
+set ends {}
+foreach end $dominated {
+  set name [string map {\\ {}} $end]
+  foreach pattern $decompose_registers {
+    if {[regexp $pattern $name]} {
+      lappend ends $end
+      break
+    }
+  }
+}
+utl::info FLW 964 "[llength $ends] of them are registers that may be decomposed"
 
 # SELECTS
 # Each of those register inputs selects between the two outcomes of its own
