@@ -8,6 +8,17 @@ set corner $::env(VIEW_CORNER)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
 write_spef $::env(VIEW_DIR)/mseq_$corner.spef
+
+# HAND-OFF NETLIST
+# The antenna diodes are deleted before the model is timed, because the
+# hand-off netlist leaves them out. Their pin loads (about 1 fF each) would
+# otherwise slow the model's input arcs beyond the flat timing of the netlist
+# and SPEF, which makes its hold checks optimistic.
+set diodes [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+  $inst getName
+}]
+if {[llength $diodes]} { delete_instance [get_cells $diodes] }
 read_spef $::env(VIEW_DIR)/mseq_$corner.spef
 
 # TIMING MODEL
