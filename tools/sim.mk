@@ -139,12 +139,17 @@ $(GATED_RESET_DIR)/pass: $(GATED_RESET_CASE) $(GATED_RESET_CASE:.sv=.expected)
 # BENCH CASES
 # Each patch breaks a copy of the RTL, and edge_cases at its usual seed must
 # end in BENCH FAIL with every line of the expected result among its errors.
-BENCH_CASES := issue_aw_with_ar tag_offered_early
+# ar_read_not_due loads a read into the AR register before its write has
+# completed. The bench does not catch it, so it stays in as a known miss:
+# sim-bench-cases fails on it, and CI runs the other cases.
+BENCH_CASES := issue_aw_with_ar tag_offered_early ar_read_not_due
+BENCH_CASE_MISSES := ar_read_not_due
 BENCH_CASE_DIR := $(SIM_DIR)/bench_cases
 
-.PHONY: sim-bench-cases
+.PHONY: sim-bench-cases sim-bench-cases-caught
 .PRECIOUS: $(BENCH_CASE_DIR)/%/obj/Vmseq_tb
 sim-bench-cases: $(addprefix $(BENCH_CASE_DIR)/,$(addsuffix .pass,$(BENCH_CASES)))
+sim-bench-cases-caught: $(addprefix $(BENCH_CASE_DIR)/,$(addsuffix .pass,$(filter-out $(BENCH_CASE_MISSES),$(BENCH_CASES))))
 
 $(BENCH_CASE_DIR)/%/obj/Vmseq_tb: tests/cases/%.patch $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
 	rm -rf $(BENCH_CASE_DIR)/$*

@@ -35,7 +35,7 @@ VIEW_SDC_$(1)_shift := $(6)
 .PHONY: views-$(1)
 views-$(1): $(VIEWS_DIR)/$(1)/mseq.gds $(VIEWS_DIR)/$(1)/mseq.lef $(VIEWS_DIR)/$(1)/mseq.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/mseq_$(corner).lib $(VIEWS_DIR)/$(1)/mseq_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/mseq_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/mseq_$(mode).sdc) $(VIEWS_DIR)/$(1)/mseq_spares.csv
 
 $(VIEWS_DIR)/$(1)/mseq.gds: $(3)
 	mkdir -p $$(@D)
@@ -52,6 +52,11 @@ $(VIEWS_DIR)/$(1)/mseq_%.lib $(VIEWS_DIR)/$(1)/mseq_%.spef: $(2) $(5) flow/views
 	  VIEW_LIBS="$(VIEW_CELLS)$$*.lib $(SRAM_LIBS)" \
 	  VIEW_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$$(VIEW_RC_$$*).calibre \
 	  $(LAYOUT) -threads $(NUM_CORES) -exit flow/views.tcl > $$(VIEW_WORK_$(1))/model_$$*.log 2>&1
+
+# Spare cells, their places and whether a fix has used them
+$(VIEWS_DIR)/$(1)/mseq_spares.csv: $(2) flow/spare_list.tcl
+	mkdir -p $$(VIEW_WORK_$(1))
+	VIEW_DB=$(2) VIEW_SPARES=$$@ $(LAYOUT) -exit flow/spare_list.tcl > $$(VIEW_WORK_$(1))/spares.log 2>&1
 
 # Abstract on the notched outline
 $(VIEWS_DIR)/$(1)/mseq.lef: $(2) flow/abstract.tcl scripts/notch_abstract.py
