@@ -36,7 +36,7 @@ help:
 	@echo "make check-notch-pins  the notch pins in the final DEF and the LEF abstract"
 
 # LANDING CHECKS
-ci: bench-ci sim-wrap place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
+ci: bench-ci sim-wrap sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
   scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case
 
 lock:
@@ -68,6 +68,14 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq || status=1; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq_revb || status=1; \
 	exit $$status
+
+# The base's spare clusters (cyan) over its other cells, macros and pins
+SPARE_IMAGE ?= doc/images/mseq_spares.png
+
+.PHONY: spare-picture
+spare-picture: $(SIGNOFF_DEF) scripts/cone_picture.py $(SRAM_LEFS)
+	python3 scripts/cone_picture.py $(SIGNOFF_DEF) /dev/null $(SPARE_IMAGE) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --cone-pattern 'spare_*' --width 1200
 
 # PROTOCOL MODELS
 model:
