@@ -350,8 +350,8 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
        fail on a bad input.
      - Low
      - None in this release. The bench is held by the specification's lock, so it stays
-       listed as open.
-     - Not covered
+       listed as open. A bad design case now shows the miss (row R8).
+     - Bad design case ar_read_not_due, a listed miss (row R8)
    * - R6
      - Sign-off's frozen logic item admits only sizes, buffers, inverter pairs, cloned gates
        and pin swaps, so it reads the decomposition of row R1 as changed logic.
@@ -361,3 +361,73 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
        frozen exceptions with the reason. Their next state is proved equal to the
        synthesized netlist and the RTL.
      - Sign-off's equiv and rtl checks, ``make equiv-revb``
+   * - R7
+     - Neither layout of release 1.1 holds a spare cell, so a change of function after
+       the base layers are made would need every mask again.
+     - Medium
+     - Both revisions carry 60 clusters of 15 spare cells (9,159 um2, 1.6% of the
+       standard cells), placed after global placement by unit and outside the routing
+       hot spots. The spare flops are sinks of the core tree, reset and in the chains.
+       The known fix for row C3 needs 8 cells from four clusters (design plan, section
+       Spare cells).
+     - Run 23: floorplan check, clock tree script, scan shift (11,535 flops in eight
+       chains), ``make views`` (``mseq_spares.csv``), sign-off
+   * - R8
+     - The bench's check that a read waiting in the AR register was due has never been
+       seen to fail (row R5).
+     - Low
+     - A bad design case loads a read into the AR register before its write has
+       completed (``read_ready`` without ``head_written``). Edge_cases at its seed still
+       ends in BENCH PASS: the check fires only for an AR that rises with AWVALID within
+       about two edges of its request's acceptance or its write's B response, and the
+       design issues a read at least 7 edges after acceptance and, in edge_cases and
+       tag_shortfall, at least 32 edges after the write. Runs delay_limits, limit_jumps
+       and overflow catch the same fault through the AR-before-write check, but they
+       have no tag waits. The bench is locked, so the miss stays listed.
+     - Bad design case ar_read_not_due, a listed miss outside CI (``make
+       sim-bench-cases`` fails on it). The cases that the bench catches run in ``make
+       ci``.
+   * - R9
+     - On the base with the spare pool, revision B's decomposition also took the
+       ``tag_available`` and ``tag_next[4]`` inputs, which sign-off's frozen logic item
+       then read as changed: the frozen exceptions would have grown.
+     - Medium
+     - The decomposition is held to the registers that release 1.1 listed. The two
+       inputs keep their cone, and repair closes them.
+     - Run 23: frozen passes 7 of 7 with the exceptions of release 1.1. Sign-off setup
+       at ss +0.195 ns
+   * - R10
+     - The routing hot spot at the reorder buffer's west mouth must not grow with the
+       pool.
+     - Medium
+     - No cluster is centred in the read band's mouths or at the notch's inner corner,
+       and no spare net crosses an edge over the reserve there. Every net of each final
+       layout was routed again globally before and after the pool
+       (``flow/congestion.tcl``).
+     - Run 23, table of edges over the reserve for both revisions
+   * - R11
+     - The integration notes must describe the pool for the chip's ECO owner.
+     - Low
+     - The integration notes give the clusters, their content, the tie-off, the layers
+       that a metal fix may change, how a spare flop reaches clock, reset and scan, and
+       the list of spares that ``make views`` writes.
+     - Integration notes, section Spare cells
+   * - R12
+     - With the pool, the project's equivalence of the final netlist with the
+       synthesized one no longer pairs registers one to one, because the spare flops
+       have no partner.
+     - Low
+     - The job matches registers freely and compares them once settled, and passes with
+       the checker's certificate. Sign-off's equiv check still compares register by
+       register. The job's bad case (a NAND made a NOR) must now give the differing
+       points, as this mode names no suspect cell.
+     - ``make equiv``, ``make equiv-revb``, ``make equiv-case``, sign-off's equiv
+   * - R13
+     - The base's ss Liberty model read two ``ddr_rdata`` hold checks 13 and 15 ps better
+       than flat timing, over the 10 ps tolerance.
+     - Low
+     - The models were timed on the database with its antenna diodes, which the hand-off
+       netlist and the flat timing of the views leave out. They are now timed without
+       them. The diodes' pin load (about 1 fF each) is left out of both.
+     - Run 23, ``make check-models`` (0 misses on both revisions at every corner) and
+       its broken case

@@ -239,14 +239,90 @@ clocks run at 25 MHz, and every clock gate is open.
      - Flops
    * - 0 to 6
      - ``core_clk``
-     - 1,619 or 1,620 each (11,336 together)
+     - 1,629 to 1,644 each (11,456 together, the 120 spare flops included)
    * - 7
      - ``cfg_clk``
      - 79
 
 No chain mixes clocks, and none ends on a synchronizer's first stage. ``scan_out`` is
 driven low in functional mode. The chain lengths are those of the base's final layout
-(run 11); revision B keeps them.
+(run 23); revision B keeps them, and a fix that uses a spare flop does not change them.
+
+Spare cells
+-----------
+
+Both revisions carry 60 clusters of spare cells for a change of function in metal alone.
+They are placed with the design, held in place (FIRM), and unused in both revisions. The
+rule behind them is in the design plan, section Spare cells. The picture of the base
+(``doc/images/mseq_spares.png``) shows the clusters in cyan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Cell of each cluster
+     - Count
+     - Inputs at hand-off
+   * - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 2
+     - D tied low, CLK on the ``core_clk`` tree, RESET_B on the core reset tree, SCE on
+       the scan enable, SCD and Q in a scan chain
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - Tied low
+   * - ``a21oi_2``, ``o21ai_2``, ``mux2_2``
+     - 1 each
+     - Tied low
+   * - ``xor2_1``, ``inv_2``
+     - 2 each
+     - Tied low
+   * - ``buf_4``
+     - 1
+     - Tied low
+   * - ``conb_1``
+     - 1
+     - LO drives the cluster's tie net ``spare_UNIT_NN_low``, HI is open
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+   * - ``u_sched``
+     - ``spare_sched_00`` to ``_15``
+   * - ``u_align``
+     - ``spare_align_00`` to ``_12``
+   * - ``u_traj``
+     - ``spare_traj_00`` to ``_11``
+   * - ``u_rob``
+     - ``spare_rob_00`` to ``_06``
+   * - ``u_compress``
+     - ``spare_compress_00`` to ``_05``
+   * - ``u_wstage``
+     - ``spare_wstage_00`` to ``_04``
+   * - ``u_regs``
+     - ``spare_regs_00``
+
+``make views`` writes ``mseq_spares.csv`` into each revision's folder. It lists every
+spare cell with its cluster, cell, place (lower left corner, um), orientation and state
+(free or used). A gate counts as used once an input leaves its tie net or its output
+drives a load, and a flop once D leaves the tie net.
+
+Using a spare
+~~~~~~~~~~~~~
+
+- A metal fix keeps every cell, its place and the base layers (diffusion, poly, contacts
+  and li1). It may change mcon, met1 to met4 and their vias. met5 and the supply grid on
+  met4 stay as they are.
+- A gate input is freed by cutting it from the tie net and wired to its new source. An
+  unused output is left open.
+- A spare flop is already clocked, reset and in its chain, so a fix changes only D (and
+  RESET_B, for another reset). Its clock pin is a sink of the tree today, so the tree
+  and its insertion delay do not change. Q may take new loads beside the chain.
+- A used spare flop stays in its chain. Scan chain lengths therefore do not change with
+  a fix.
+- Gates and tie cells are dont_touch in the database, so the layout tool's repairs leave
+  them alone. The flops are not, because the tree builder must reach them.
 
 Hand-off views
 --------------
@@ -264,7 +340,8 @@ views-revb`` for one). Each folder holds:
 - for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, a Liberty model of the
   functional mode (``mseq_CORNER.lib``), the constraints that go with it
   (``mseq_model_CORNER.sdc``) and the SPEF extracted with the kit's max, nom and min
-  rules (``mseq_CORNER.spef``).
+  rules (``mseq_CORNER.spef``),
+- ``mseq_spares.csv``, the list of spare cells (under Spare cells).
 
 Each Liberty model is written in a session with its corner alone, from the functional
 constraints without driving cells. The models leave out the exceptions that end inside

@@ -541,6 +541,203 @@ mean clock arrival (a minimum input delay of 0), so a pin-to-flop path into a re
 that is clocked late in the window needs up to about 0.4 ns of delay, which hold repair
 adds. The static IR drop limit is 3% on each rail with 5 mW for each SRAM.
 
+Spare cells
+-----------
+
+Both revisions carry a pool of spare cells, so that a late change of function can be
+wired in metal alone. The pool is added in the base's flow right after global placement
+(``flow/spares.tcl``), before the resizer, the clock tree and routing, so that the tree
+reaches the spare flops and the resizer sees their loads. Revision B leaves the pool in
+place and unused.
+
+Content
+~~~~~~~
+
+Every cluster holds the same 15 cells, 152.7 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``sdfrtp_1``
+     - 2
+     - Scan flop with an asynchronous reset, the design's usual register. A fix that adds
+       state takes it without a new scan or reset scheme.
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - Any function can be built from them. Drive 2 carries the 100 to 300 um that a
+       fix's net may span to the next cluster.
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - An enable or a set term in one stage.
+   * - ``mux2_2``
+     - 1
+     - Selects an old or a new value at a register input, the commonest small fix.
+   * - ``xor2_1``
+     - 2
+     - Compares and the carry terms of counters. Drive 1, because an XOR's loads are
+       local.
+   * - ``inv_2``
+     - 2
+     - Polarity.
+   * - ``buf_4``
+     - 1
+     - Drives a new net of more than about 300 um or a fanout.
+   * - ``conb_1``
+     - 1
+     - The cluster's own tie cell.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+There are 60 clusters, 900 cells and 9,159 um2. That is 1.6% of the 0.583 mm2 of
+standard cells at placement without the pool, in the middle of the usual 1 to 2%, and
+it takes utilization from 45.76% to 45.89%, under the specification's 46%. The 17,000
+um2 left to 46% would have allowed 2.9%, but the tree and repair grow with every flop,
+and the known fix (below) needs a small part of four clusters.
+
+Clusters follow the logic. Synthesis is flat, so only the registers keep their unit's
+name, and the clusters of a unit go by its core flops:
+
+- A unit with 200 core flops or more gets a share of the 60 clusters in proportion to
+  its flops (largest remainder). The register port, the reset synchronizers and the
+  ``cfg_clk`` side get none.
+- A unit's flops are halved across the longer side of their box, largest part first,
+  until there is a part for each cluster. The cluster sits at the flop of its part that
+  lies nearest the part's centre.
+- No cluster is centred in a routing hot spot: the reorder buffer's read band at its
+  west mouth (x 1,280 to 1,440 um, y 880 to 1,190 um) and between its columns (x 2,030
+  to 2,200 um, y 890 to 1,180 um), where global routing of the base ends over the
+  reserve (run 11), and the notch's inner corner (x and y 1,750 to 1,960 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Unit
+     - Clusters
+     - Core flops
+   * - ``u_sched``
+     - 16
+     - 3,074
+   * - ``u_align``
+     - 13
+     - 2,395
+   * - ``u_traj`` (both steppers)
+     - 12
+     - 2,253
+   * - ``u_rob``
+     - 7
+     - 1,239
+   * - ``u_compress``
+     - 6
+     - 1,178
+   * - ``u_wstage``
+     - 5
+     - 926
+   * - ``u_regs``
+     - 1
+     - 267
+
+The cells of a cluster are laid out in rows of about 20 um at the anchor flop, and
+legalized with the design. They are then held in place (FIRM), so the tree, repair and
+the ECO of revision B move none of them.
+
+Tie-off
+~~~~~~~
+
+Every input of a spare gate, and D of a spare flop, is tied low by the cluster's own
+``conb_1`` on the net ``spare_UNIT_NN_low``. Its HI output is left open for a fix that
+needs a 1. A fix therefore rewires an input in metal without a new cell. The gates, the
+tie cell and its net are dont_touch, so repair neither sizes nor removes them. Their
+outputs drive nothing.
+
+Clock, reset and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix must change no cell of the clock tree, so the spare flops are sinks of the
+``core_clk`` tree from the start. They are not dont_touch, because the tree builder must
+reach them, but they are held in place like the gates.
+
+- CLK is on ``core_clk`` before the tree is built, and the tree's leaf nets reach it.
+  The clock tree script counts them with the other sinks.
+- RESET_B is on the nearest leaf net of the core reset tree (the net with the most reset
+  pins), so a used flop resets with its neighbours and its recovery and removal are
+  timed now. A fix that wants another reset rewires that pin.
+- SCE is on the nearest scan enable net. SCD and Q join the chain: the two flops of a
+  cluster stand just ahead of the nearest chain flop. A fix rewires D only, and the
+  chain stays whole.
+
+Naming
+~~~~~~
+
+A cluster is ``spare_UNIT_NN``, with ``NN`` counting the unit's clusters from west to east
+(for example ``spare_sched_11``). Its cells are ``spare_UNIT_NN_ROLE``, where ROLE is
+``flop0``, ``flop1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi0``, ``oai0``,
+``mux0``, ``xor0``, ``xor1``, ``inv0``, ``inv1``, ``buf0`` or ``tie``. The flops' chain
+nets are ``spare_UNIT_NN_flop0_q`` and ``_flop1_q``. The placement stage writes each
+cluster's anchor to ``spares.rpt``, and ``make views`` lists every spare cell with its
+place and whether it is used (``mseq_spares.csv``).
+
+The known fix
+~~~~~~~~~~~~~
+
+Bench run burst_wrap fails at the wrap of the 48-bit burst counts (review row C3). The
+smallest change that makes it pass on the locked bench and model is kept as
+``doc/burst_wrap_fix.patch``. It was tried in a scratch build only: burst_wrap, timeline
+_wrap, the twelve standard runs, tag_limit and tag_shortfall pass in Verilator, and
+burst_wrap in Poppy.
+
+- Both steppers take a burst as lying before burst 0 when the count borrows. After the
+  wrap the count borrows again, as at start-up. One new flag (``counts_high``, set once
+  a request reaches bit 47 of the burst count, cleared by the core reset) tells the two
+  apart, and masks the borrow.
+- The scheduler's test that a burst's write has completed is a plain 48-bit compare.
+  Where bit 47 of the burst and of the completed count differ, the order comes from bit
+  46, since a queued burst lies far within 2^46 bursts of the completed count.
+
+The change needs 8 cells, counted against the base's netlist as a metal fix would build
+them. Synthesis of the changed modules adds the same single flop and remaps the rest,
+so the hand count is what the pool must carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 24 22
+
+   * - Cells
+     - Function
+     - Cluster
+     - Distance to its logic
+   * - 1 ``sdfrtp_1``, 1 ``a21oi_2``, 2 ``inv_2``
+     - Flag, its set term and its inverse
+     - ``spare_sched_10``
+     - 67 um from ``request_valid``
+   * - 1 ``mux2_2``
+     - Issue stepper's borrow
+     - ``spare_compress_05``
+     - 44 um
+   * - 1 ``mux2_2``
+     - Output stepper's borrow
+     - ``spare_traj_11``
+     - 113 um
+   * - 1 ``xor2_1``, 1 ``mux2_2``
+     - Write-completed compare
+     - ``spare_sched_11``
+     - 52 um from ``head_written``
+
+The pool carries the fix without a change of rule. Each cluster has one mux, and the fix
+needs one at three places that are hundreds of um apart, so each takes a different
+cluster. The longest new net is the flag's inverse to the output stepper's mux, about
+520 um, or about 0.3 ns of wire at ss. Its path starts at the new flop and ends after
+about 1 ns, far inside the period. The borrow paths gain a mux (about 0.4 ns at ss) and
+10 um of wire on slack of +2.06 and +1.86 ns. The scheduler's test gains a mux and about
+100 um on +1.45 ns, which leaves about +1.0 ns. These are estimates from the base's
+placement and 0.1 ns per 200 um of wire. The fix itself, its equivalence with the
+patched RTL and its routing belong to the next change.
+
 Revision B
 ----------
 
@@ -601,7 +798,9 @@ restarts from there.
    * - Decompose
      - Finds the late net of the R channel (the tag release, on the worst path from
        ``ddr_rid``) and the register inputs behind it with less than 0.6 ns that depend on
-       the R channel only through it. Their cone is copied once for each value of the late
+       the R channel only through it, among the registers that release 1.1 decomposed
+       (the bank timers, ``ddr_arvalid``, ``record_slot``, ``tag_next[1]`` and ``[3]``),
+       so that sign-off's frozen exceptions do not grow. Their cone is copied once for each value of the late
        net, with the value propagated, and each input selects between its two copies by
        the late net. The old cone's gates that drive nothing are removed. New cells are
        legalized around the others and routed globally.
