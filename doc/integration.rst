@@ -369,7 +369,7 @@ uses a model must add the same to its own constraints:
 - The 5% derates apply to the model's delay arcs, which carry none. Its setup and hold
   arcs already hold them.
 
-.. list-table:: Reference arrivals in the model constraints, early / late (ns, runs 20 and 22)
+.. list-table:: Reference arrivals in the model constraints, early / late (ns, run 23)
    :header-rows: 1
 
    * - Corner
@@ -377,17 +377,17 @@ uses a model must add the same to its own constraints:
      - ``core_clk``, revision B
      - ``cfg_clk``, both
    * - ss_100C_1v60
-     - 3.241 / 3.582
-     - 3.240 / 3.581
-     - 0.842 / 0.931
+     - 3.260 / 3.603
+     - 3.261 / 3.605
+     - 0.861 / 0.952
    * - tt_025C_1v80
-     - 1.793 / 1.982
-     - 1.793 / 1.982
-     - 0.473 / 0.523
+     - 1.799 / 1.989
+     - 1.800 / 1.989
+     - 0.484 / 0.535
    * - ff_n40C_1v95
-     - 1.208 / 1.336
-     - 1.208 / 1.336
-     - 0.320 / 0.354
+     - 1.214 / 1.342
+     - 1.214 / 1.342
+     - 0.325 / 0.360
 
 The arrivals include the 5% derates and the driving cell at the clock pin. Counting every
 budget from the mean arrival instead reads each input about 0.17 ns better than the block
@@ -404,10 +404,10 @@ reads more than 10 ps better than the block anywhere, or has no path where the b
 has one. Both revisions pass at every corner. The table gives the worst difference,
 model slack minus flat slack, over each interface's inputs and outputs. A positive figure
 is a model that reads better than the block, and a negative one pessimism. The figures are
-from the check in run 22's ``make signoff``. The base's equal those of run 20 on release
-1.0's layout, and revision B's moved by at most 2 ps with its ECO.
+from the check in run 23, on the layouts with the spare pool, with the models timed
+without the antenna diodes.
 
-.. list-table:: Worst model minus flat slack, setup / hold (ns, run 22)
+.. list-table:: Worst model minus flat slack, setup / hold (ns, run 23)
    :header-rows: 1
 
    * - Revision, corner
@@ -417,48 +417,48 @@ from the check in run 22's ``make signoff``. The base's equal those of run 20 on
      - ``reg_``
      - Others
    * - Base, ss
-     - +0.000 / +0.009
-     - +0.000 / +0.008
-     - -0.170 / -0.166
+     - +0.001 / +0.002
      - +0.001 / +0.001
+     - -0.167 / -0.166
+     - +0.001 / +0.002
      - +0.001 / +0.001
    * - Base, tt
-     - +0.000 / +0.005
-     - +0.000 / +0.005
-     - -0.093 / -0.092
+     - +0.001 / +0.001
+     - +0.001 / +0.002
+     - -0.089 / -0.091
      - +0.001 / +0.001
      - +0.001 / +0.001
    * - Base, ff
-     - +0.000 / +0.003
-     - +0.000 / +0.003
-     - -0.063 / -0.061
+     - +0.001 / +0.000
      - +0.001 / +0.001
+     - -0.062 / -0.060
+     - +0.000 / +0.001
      - +0.000 / +0.001
    * - Revision B, ss
-     - +0.000 / +0.009
-     - +0.000 / +0.008
-     - -0.164 / -0.165
+     - +0.001 / +0.002
      - +0.001 / +0.001
+     - -0.162 / -0.165
+     - +0.001 / +0.002
      - +0.001 / +0.001
    * - Revision B, tt
-     - +0.000 / +0.005
-     - +0.000 / +0.005
-     - -0.092 / -0.090
+     - +0.001 / +0.001
+     - +0.001 / +0.002
+     - -0.089 / -0.091
      - +0.001 / +0.001
      - +0.001 / +0.001
    * - Revision B, ff
-     - +0.000 / +0.003
-     - +0.000 / +0.003
-     - -0.060 / -0.061
+     - +0.001 / +0.000
      - +0.001 / +0.001
+     - -0.059 / -0.061
+     - +0.000 / +0.001
      - +0.000 / +0.001
 
 Inputs agree with the block to within about 10 ps either way. Every output reads worse in the model, by up
-to 0.216 ns at ss, 0.120 ns at tt and 0.078 ns at ff (``ddr_awaddr[14]``, setup). Flat
-timing credits the clock path that an output's register shares with the reference
-register (0.206 ns of clock reconvergence pessimism for ``ddr_awaddr[14]`` at ss). The
+to 0.245 ns at ss (``ddr_awaddr[29]``, hold), 0.135 ns at tt (``ddr_araddr[24]``, setup)
+and 0.091 ns at ff (``ddr_awaddr[23]``, setup), in both revisions. Flat timing credits
+the clock path that an output's register shares with the reference register. The
 model has a single clock pin and cannot see that shared path. The ``reg_`` outputs, on
-the short ``cfg_clk`` tree, lose at most 0.092 ns.
+the short ``cfg_clk`` tree, lose at most 0.064 ns.
 
 What is estimated or not signed off
 -----------------------------------

@@ -319,3 +319,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.602
      - 41.46% (sign-off)
+   * - `23 <23_spare_pool.rst>`_ spare pool, base
+     - c622b9c
+     - sign-off, SIGNOFF PASS
+     - +1.419
+     - 0
+     - +0.113
+     - 34 edges over the reserve, free tracks
+     - 0 (sign-off)
+     - 0.605
+     - 45.89% (floorplan check)
+   * - `23 <23_spare_pool.rst>`_ spare pool, revision B
+     - c622b9c
+     - sign-off, SIGNOFF PASS
+     - +0.195
+     - 0
+     - +0.111
+     - not recorded
+     - 0 (sign-off)
+     - 0.608
+     - base placement

@@ -4,35 +4,35 @@ mseq,bench_in_samples_per_cycle,4
 mseq,bench_out_samples_per_cycle,4
 mseq,bench_window_end_ns,55902.8
 mseq,bench_window_start_ns,15900.8
-mseq,cell_area_um2,598271
+mseq,cell_area_um2,605105
 mseq,core_area_um2,8.04314e+06
 mseq,die_area_um2,8.1696e+06
 mseq,excepted_endpoints,768
 mseq,exceptions,15
-mseq,hold_slack_ns,0.119205
+mseq,hold_slack_ns,0.112844
 mseq,max_delays_ns,13.333
 mseq,period_ns,13.333
-mseq,power_mw,160.287
-mseq,setup_slack_ns,1.26221
+mseq,power_mw,159.959
+mseq,setup_slack_ns,1.41877
 mseq,synth_cells,39297
-mseq,timed_endpoints,62904
-mseq,wire_length_um,3.2833e+06
+mseq,timed_endpoints,63504
+mseq,wire_length_um,3.33036e+06
 mseq-revb,bench_cycles,4392
 mseq-revb,bench_in_samples_per_cycle,4
 mseq-revb,bench_out_samples_per_cycle,4
 mseq-revb,bench_window_end_ns,55902.8
 mseq-revb,bench_window_start_ns,15900.8
-mseq-revb,cell_area_um2,601626
+mseq-revb,cell_area_um2,608467
 mseq-revb,core_area_um2,8.04314e+06
 mseq-revb,die_area_um2,8.1696e+06
-mseq-revb,disturbance_pct,1.53198
+mseq-revb,disturbance_pct,1.49251
 mseq-revb,excepted_endpoints,768
 mseq-revb,exceptions,15
-mseq-revb,hold_slack_ns,0.119399
+mseq-revb,hold_slack_ns,0.110838
 mseq-revb,max_delays_ns,13.333
 mseq-revb,period_ns,13.333
-mseq-revb,power_mw,161.165
-mseq-revb,setup_slack_ns,0.252495
+mseq-revb,power_mw,160.839
+mseq-revb,setup_slack_ns,0.195211
 mseq-revb,synth_cells,39297
-mseq-revb,timed_endpoints,62904
-mseq-revb,wire_length_um,3.45453e+06
+mseq-revb,timed_endpoints,63504
+mseq-revb,wire_length_um,3.50231e+06
