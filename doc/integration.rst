@@ -305,7 +305,7 @@ rule behind them is in the design plan, section Spare cells. The picture of the 
 
 ``make views`` writes ``mseq_spares.csv`` into each revision's folder. It lists every
 spare cell with its cluster, cell, place (lower left corner, um), orientation and state
-(free or used). A gate counts as used once an input leaves its tie net or its output
+(free, used or tie). A gate counts as used once an input leaves its tie net or its output
 drives a load, and a flop once D leaves the tie net.
 
 Using a spare
@@ -321,8 +321,12 @@ Using a spare
   and its insertion delay do not change. Q may take new loads beside the chain.
 - A used spare flop stays in its chain. Scan chain lengths therefore do not change with
   a fix.
-- Gates and tie cells are dont_touch in the database, so the layout tool's repairs leave
-  them alone. The flops are not, because the tree builder must reach them.
+- Gates, tie cells and tie nets are dont_touch in the database, so the layout tool's
+  repairs leave them alone. The flag must be cleared on the spare and on its tie net
+  before a pin is rewired, or the database refuses the change. The flops are not
+  dont_touch, because the tree builder must reach them.
+- The list marks each tie cell as ``tie``. A probe that rewired one mux select and one
+  flop's D on revision B's database listed exactly those two cells as used.
 
 Hand-off views
 --------------

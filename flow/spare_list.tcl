@@ -2,7 +2,8 @@ read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 
 # A gate is in use once an input leaves its cluster's tie net or its output
-# drives a load. A flop is in use once D leaves the tie net.
+# drives a load. A flop is in use once D leaves the tie net. The tie cell is
+# listed as such.
 proc in_use {inst tie} {
   set flop [string match *_flop* [$inst getName]]
   foreach iterm [$inst getITerms] {
@@ -32,8 +33,14 @@ foreach entry [lsort -index 1 $spares] {
   lassign $entry cluster name inst
   set tie [$block findNet ${cluster}_low]
   if {$tie eq "NULL"} { utl::error FLW 961 "cluster $cluster has no tie net" }
-  set state [expr {[in_use $inst $tie] ? "used" : "free"}]
-  if {$state eq "used"} { incr used }
+  if {[string match *_tie $name]} {
+    set state tie
+  } elseif {[in_use $inst $tie]} {
+    set state used
+    incr used
+  } else {
+    set state free
+  }
   lassign [$inst getLocation] x y
   puts $list [format "%s,%s,%s,%.3f,%.3f,%s,%s" $cluster $name [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] \
     [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$inst getOrient] $state]
