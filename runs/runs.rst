@@ -339,3 +339,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.608
      - base placement
+   * - `24 <24_release_1_2.rst>`_ make signoff and release, base
+     - c622b9c
+     - sign-off and --release, SIGNOFF PASS
+     - +1.419
+     - 0
+     - +0.113
+     - 34 edges over the reserve, free tracks
+     - 0 (sign-off)
+     - 0.605
+     - 45.89% (floorplan check)
+   * - `24 <24_release_1_2.rst>`_ make signoff and release, revision B
+     - c622b9c
+     - sign-off, SIGNOFF PASS; --release SIGNOFF PASS
+     - +0.195
+     - 0
+     - +0.111
+     - not recorded
+     - 0 (sign-off)
+     - 0.608
+     - base placement
