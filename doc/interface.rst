@@ -304,8 +304,10 @@ input rate.
 
 Burst b holds input samples 96b to 96b + 95, which are input beats 24b to 24b + 23. Block
 j (0 to 7) of burst b holds samples 96b + 12j to 96b + 12j + 11, three input beats.
-Burst counts are 48 bits wide and never wrap in service (a 48-bit count of 320 ns bursts
-lasts 2.8 years).
+Burst counts are 48 bits wide and wrap after 2^48 bursts, which is 2.8 years of 320 ns
+bursts. The wrap is not seen at the ports. Once the issue-side stepper has requested a
+burst of 2^47 or more, burst numbers are taken modulo 2^48 and no position lies before
+burst 0 until the next core reset.
 
 ``s_axis_tready`` is high whenever the core is out of reset and capture is on. Capture is
 switched by CTRL.CAPTURE, but the change takes effect only while the count of accepted

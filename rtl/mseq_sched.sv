@@ -84,6 +84,13 @@ module mseq_sched
   logic        read_issue;
   logic        discard;
 
+  // A queued burst lies within 2^46 bursts of the write-completed count. Where
+  // bit 47 of the two differs, they straddle 2^47 or the wrap of the count,
+  // and bit 46 of the burst gives the order.
+  function automatic logic burst_written(input logic [47:0] burst, input logic [47:0] completed);
+    return (burst[47] ^ completed[47]) ? burst[46] : burst < completed;
+  endfunction
+
   assign incoming.number = request_number;
   assign incoming.burst = request_burst;
   assign incoming.ring_index = request_ring_index;
@@ -133,9 +140,9 @@ module mseq_sched
       end
       if (head_load) begin
         head_valid <= !queue_empty || request_take;
-        head_written <= candidate.burst < write_completed;
+        head_written <= burst_written(candidate.burst, write_completed);
       end else begin
-        head_written <= head.burst < write_completed;
+        head_written <= burst_written(head.burst, write_completed);
       end
     end
   end

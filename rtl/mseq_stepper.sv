@@ -3,6 +3,7 @@ module mseq_stepper (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [23:0] ring_bursts,
+  input  logic        counts_high,
   input  logic        beat_load,
   input  logic [7:0]  beat_load_burst,
   input  logic [4:0]  beat_load_phase,
@@ -175,7 +176,7 @@ module mseq_stepper (
 
   always_ff @(posedge clk) begin
     stage2_burst <= burst_difference[47:0];
-    stage2_negative <= burst_difference[48];
+    stage2_negative <= burst_difference[48] && !counts_high;
     stage2_offset <= offset_borrow ? offset_difference + 7'd96 : offset_difference;
     stage2_ring <= ring_difference[23:0];
     stage2_wrap <= ring_difference[24];

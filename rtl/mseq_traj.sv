@@ -89,6 +89,21 @@ module mseq_traj (
     end
   end
 
+  // BURST COUNT WRAP
+  // The burst counts start from 0 at a core reset. Once a request has passed
+  // burst 2^47, a borrow in a stepper means that its count wrapped, not that
+  // its position lies before burst 0. The request burst is not reset, so only
+  // a valid request counts.
+  logic counts_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counts_high <= 1'b0;
+    end else if (request_valid && request_burst[47]) begin
+      counts_high <= 1'b1;
+    end
+  end
+
   // TABLE MACROS
   // Row 2n holds words 0 and 1 of segment n, row 2n + 1 words 2 and 3. Word 0
   // and word 2 sit in u_table[0].
@@ -422,6 +437,7 @@ module mseq_traj (
     .clk                (clk),
     .rst_n              (rst_n),
     .ring_bursts        (ring_bursts),
+    .counts_high        (counts_high),
     .beat_load          (!timeline_started),
     .beat_load_burst    (load_burst),
     .beat_load_phase    (load_phase),
@@ -463,6 +479,7 @@ module mseq_traj (
     .clk                (clk),
     .rst_n              (rst_n),
     .ring_bursts        (ring_bursts),
+    .counts_high        (counts_high),
     .beat_load          (1'b0),
     .beat_load_burst    (8'd0),
     .beat_load_phase    (5'd0),
