@@ -3,9 +3,8 @@
 # in Poppy, which simulates in four states. A run passes when it ends on BENCH PASS.
 # The extra runs are those of the extra bench in signoff/mseq.toml. The wrap runs
 # set the design's counters by name and need a bench built with MSEQ_TB_DEPOSIT.
-# burst_wrap fails at the wrap of the 48-bit burst counts and stays in as a known
-# miss, so sim-verilator and sim-poppy fail until it is fixed. sim-wrap runs
-# timeline_wrap alone.
+# Sign-off's netlists lack those names, so CI runs both wrap runs here, in
+# Verilator (sim-wrap).
 
 SIM_DIR := $(BUILD)/sim
 CORE_PERIOD_NS := 13.333
@@ -59,7 +58,7 @@ VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 sim-verilator: $(addprefix $(SIM_DIR)/verilator/,$(addsuffix .pass,$(RUN_NAMES) $(EXTRA_RUN_NAMES))) \
   $(addprefix $(SIM_DIR)/verilator_wrap/,$(addsuffix .pass,$(WRAP_RUN_NAMES)))
 
-sim-wrap: $(SIM_DIR)/verilator_wrap/timeline_wrap.pass
+sim-wrap: $(addprefix $(SIM_DIR)/verilator_wrap/,$(addsuffix .pass,$(WRAP_RUN_NAMES)))
 
 $(VERILATOR_BENCH): $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
 	mkdir -p $(SIM_DIR)/verilator
@@ -110,6 +109,89 @@ $(SIM_DIR)/poppy_wrap/%.pass: $(POPPY_WRAP_FILES)
 	rm -f $@
 	$(call POPPY_RUN,$(POPPY_WRAP_FILES))
 	@$(call SIM_VERDICT,$(@:.pass=.log))
+	touch $@
+
+# GATE-LEVEL RUNS
+# The bench on a flat netlist (GATE_NETLIST) in Poppy with the kit's cell
+# models, results in $(SIM_DIR)/gate/GATE_NAME. sim-gate makes the runs of
+# GATE_RUNS and sim-gate-wrap those of GATE_WRAP_RUNS, and each needs BENCH
+# PASS. The wrap runs read a deposit include that scripts/netlist_deposit.py
+# writes from the bench's own for the netlist's flops, and which stands ahead
+# of tb/ on the include path. sim-gate-wrap-miss is for a netlist without the
+# burst wrap fix: burst_wrap must end in BENCH FAIL with exactly the summary
+# and error lines that the release 1.2 RTL gives in Poppy. sim-gate-deposit-case
+# renames one flop of a preset register and expects the include to be refused.
+# Verilator took ten minutes to build the netlist bench, and its workload run
+# then failed with thousands of errors that Poppy and the RTL do not show, so
+# the netlist runs use Poppy alone.
+GATE_NAME ?=
+GATE_RUNS ?= workload
+GATE_WRAP_RUNS ?= burst_wrap
+GATE_DIR := $(SIM_DIR)/gate/$(GATE_NAME)
+GATE_MISS := tests/cases/burst_wrap_miss.expected
+GATE_DEPOSIT_CASE := tests/cases/deposit_bit_missing.sed
+GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-wrap-miss sim-gate-deposit-case
+
+# The output stepper's ring and lap are unread, so synthesis removes them.
+GATE_UNUSED := u_traj.u_output.beat_ring u_traj.u_output.beat_lap
+
+ifneq ($(filter $(GATE_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(and $(GATE_NETLIST),$(GATE_NAME)),)
+$(error give the netlist and a name for its runs: GATE_NETLIST=... GATE_NAME=...)
+endif
+endif
+
+GATE_FILE_LIST = printf '%s\n' $(2) -DFUNCTIONAL -DUNIT_DELAY= $(1) $(GATE_NETLIST) $(BENCH_FILES) $(KIT_MODELS) \
+  $(addprefix '-v ',$(KIT_CELLS)) > $@
+GATE_RUN = poppy sim -f $(1) --top mseq_tb --seed 1 --threads 4 --build-threads 4 -nospecify --cache $(dir $(1))cache \
+  $(RUN_$*) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1
+GATE_DEPOSIT = python3 scripts/netlist_deposit.py tb/mseq_tb_deposit.svh $(1) $(2) $(addprefix --unused ,$(GATE_UNUSED))
+
+define GATE_PASS
+	rm -f $@
+	$(call GATE_RUN,$<,$(@:.pass=.log))
+	@$(call SIM_VERDICT,$(@:.pass=.log))
+	touch $@
+endef
+
+.PHONY: $(GATE_TARGETS)
+sim-gate: $(addprefix $(GATE_DIR)/bench/,$(addsuffix .pass,$(GATE_RUNS)))
+sim-gate-wrap: $(addprefix $(GATE_DIR)/wrap/,$(addsuffix .pass,$(GATE_WRAP_RUNS)))
+sim-gate-wrap-miss: $(GATE_DIR)/wrap/burst_wrap.miss
+sim-gate-deposit-case: $(GATE_DIR)/deposit_case/pass
+
+$(GATE_DIR)/bench/files.f: $(GATE_NETLIST) $(BENCH_FILES) $(BENCH_INCLUDES)
+	mkdir -p $(@D)
+	$(call GATE_FILE_LIST,,+incdir+tb)
+
+$(GATE_DIR)/wrap/mseq_tb_deposit.svh: $(GATE_NETLIST) tb/mseq_tb_deposit.svh scripts/netlist_deposit.py
+	mkdir -p $(@D)
+	$(call GATE_DEPOSIT,$(GATE_NETLIST),$@) > $(@D)/deposit.log
+
+$(GATE_DIR)/wrap/files.f: $(GATE_DIR)/wrap/mseq_tb_deposit.svh $(BENCH_FILES) $(BENCH_INCLUDES)
+	$(call GATE_FILE_LIST,-DMSEQ_TB_DEPOSIT,+incdir+$(@D) +incdir+tb)
+
+$(GATE_DIR)/bench/%.pass: $(GATE_DIR)/bench/files.f
+	$(GATE_PASS)
+
+$(GATE_DIR)/wrap/%.pass: $(GATE_DIR)/wrap/files.f
+	$(GATE_PASS)
+
+# The verdict comes from the log alone, as for the bench cases.
+$(GATE_DIR)/wrap/%.miss: $(GATE_DIR)/wrap/files.f $(GATE_MISS)
+	rm -f $@
+	$(call GATE_RUN,$<,$(@:.miss=_miss.log)) || true
+	grep -qx 'BENCH FAIL' $(@:.miss=_miss.log)
+	grep -E '^(ERROR|wrap:|checked |[0-9]+ errors$$)' $(@:.miss=_miss.log) | diff - $(GATE_MISS)
+	touch $@
+
+$(GATE_DIR)/deposit_case/pass: $(GATE_NETLIST) $(GATE_DEPOSIT_CASE) $(GATE_DEPOSIT_CASE:.sed=.expected) \
+  tb/mseq_tb_deposit.svh scripts/netlist_deposit.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed -f $(GATE_DEPOSIT_CASE) $(GATE_NETLIST) > $(@D)/netlist.v
+	! $(call GATE_DEPOSIT,$(@D)/netlist.v,$(@D)/mseq_tb_deposit.svh) > $(@D)/deposit.log 2>&1
+	diff $(@D)/deposit.log $(GATE_DEPOSIT_CASE:.sed=.expected)
 	touch $@
 
 # GATED RESET CASE
