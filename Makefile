@@ -27,9 +27,12 @@ help:
 	@echo "make place       synthesis, floorplan and placement"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make early       sign-off's early check on the placed design"
-	@echo "make revb        revision B, the ECO on the base's routed database, to GDS"
+	@echo "make eco-base    the fix in metal on release 1.2's base layout, to GDS"
+	@echo "make eco-revb    the same on release 1.2's revision B"
+	@echo "make check-start release 1.2's layouts, rebuilt, against their checksums"
+	@echo "make revb-flow   revision B as an ECO on the routed database of the base's own flow"
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
-	@echo "make signoff     both revisions from a clean build to GDS, then sign-off"
+	@echo "make signoff     both revisions from release 1.2's layouts to the fixed GDS, then sign-off"
 	@echo "make views       hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make check-models       each Liberty model against the block's flat timing, port by port"
 	@echo "make check-models-case  a broken model, which must fail"
@@ -52,17 +55,22 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# Rebuilds both revisions from an empty build folder to GDS and the hand-off
-# views, runs the project's own checks on each final layout, then the
-# sign-off command on each. Revision B is signed off even if the base fails.
+# Rebuilds release 1.2's layouts of both revisions from that release's commit,
+# checks them against its checksums, synthesizes the present RTL, takes the
+# fix into each layout in metal alone, writes the hand-off views, runs the
+# project's own checks on each final layout, then the sign-off command on each.
+# Revision B is signed off even if the base fails.
 signoff:
-	rm -rf $(BUILD)/flow $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
-	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views
-	$(MAKE) final
-	$(MAKE) revb
+	rm -rf $(START_DIR) $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
+	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(FLOW_WORK)/synth $(SYNTH_NETLIST)
+	$(MAKE) check-start check-start-case
+	$(MAKE) $(SIGNOFF_NETLIST)
+	$(MAKE) eco-base eco-revb
 	$(MAKE) views
-	$(MAKE) check-floorplan check-clock-tree check-notch-pins check-view-sdc-case check-models check-models-case
-	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(SIGNOFF_DEF)
+	$(MAKE) check-clock-tree check-notch-pins check-view-sdc-case check-models check-models-case
+	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(BASE_DB) SCAN_DB=$(BASE_DB) EQUIV_PAIRS=$(ECO_REGISTERS)
+	$(MAKE) check-masks check-masks-case equiv-start-case check-spares-used check-spares-used-case congestion-fix
 	$(MAKE) check-revb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq || status=1; \

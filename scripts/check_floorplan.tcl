@@ -324,7 +324,8 @@ proc clock_port {inst} {
 }
 
 # The next stop of a chain from a net: a scan data pin or the output port,
-# through repeaters.
+# through repeaters. A routed layout has buffers whose output is open, which
+# the router added as antenna loads; they lead nowhere.
 proc next_stops {net} {
   set stops {}
   foreach bterm [$net getBTerms] {
@@ -337,7 +338,7 @@ proc next_stops {net} {
       lappend stops [list flop $inst]
     } elseif {[is_repeater $inst]} {
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { lappend stops {*}[next_stops [$output getNet]] }
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend stops {*}[next_stops [$output getNet]] }
       }
     }
   }
