@@ -4,10 +4,18 @@ comma := ,
 CHECK_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # EQUIVALENCE
-# The placed netlist is proved against the RTL in two jobs: the RTL against
+# The placed netlist is proved against the RTL in two steps: the RTL against
 # the synthesized netlist, guided by the synthesis stages, and that netlist
 # against the placed one, register by register. A single job does not finish,
 # because the clock gate copies made in placement have no partner in the hints.
+#
+# eqcheck pairs registers one to one only where each has a partner, and its
+# rule for spare registers needs free ones. The second job therefore reads a
+# copy of the placed netlist without the unused spare flops, whose outputs
+# are tied low in it. A third job proves the tie: every state of the placed
+# netlist must act as one of the copy, with the output of each unused spare
+# flop as a port. A spare flop that a fix uses is listed in EQUIV_PAIRS
+# beside its register, and the copy gives it the register's name.
 #
 # eqcheck refuses paths through a symbolic link and inputs in its own folder,
 # so each job runs in the real folder behind build/ with its inputs one level
@@ -19,8 +27,10 @@ EQUIV_LIBS := $(CHECK_CELL_LIB) $(SRAM_LIBS)
 EQUIV_STAGES := $(SYNTH_DIR)/stages
 EQUIV_RUN = (cd "$$(realpath $(@D))" && eqcheck --config job.yaml > run.out 2>&1)
 
-equiv: $(EQUIV_DIR)/rtl/pass $(EQUIV_DIR)/layout/pass
-equiv-case: $(EQUIV_DIR)/case/pass
+EQUIV_PAIRS ?=
+
+equiv: $(EQUIV_DIR)/rtl/pass $(EQUIV_DIR)/layout/pass $(EQUIV_DIR)/spares/pass
+equiv-case: $(EQUIV_DIR)/case/pass $(EQUIV_DIR)/spare_case/pass
 
 define EQUIV_SETTINGS
 verilog_design1_top: 'mseq'
@@ -64,16 +74,29 @@ golden_x: dont_care
 $(EQUIV_SETTINGS)
 endef
 
+# Placement copies every clock gate so that each copy drives a few nearby
+# flops. The copies share their inputs and are taken to power up alike.
 define EQUIV_LAYOUT_JOB
 input_paths:
   - ['gold/mseq.v']
   - ['net/mseq.v']
-# The spare flops have no partner, so registers are matched freely and
-# compared once settled. A one-to-one pairing refuses them, and the rule for
-# spare registers wants every register reset. Sign-off's equiv check compares
-# register by register.
-mode: settled
-registers: free
+registers: paired
+cloned_gates: allow
+
+$(EQUIV_SETTINGS)
+endef
+
+# The copy with the spare flops tied low is the golden here. Mode replace
+# after one tick of each clock is the mode that passed. Mode settled ended
+# INCONCLUSIVE (no-reset) in 16 s, and mode reset used up the budget with
+# 6,791 registers of the golden unknown.
+define EQUIV_SPARE_JOB
+input_paths:
+  - ['gold/mseq.v']
+  - ['net/mseq.v']
+mode: replace
+settle_on: each_clock
+settle_ticks: 1
 
 $(EQUIV_SETTINGS)
 endef
@@ -81,6 +104,7 @@ endef
 .PRECIOUS: $(EQUIV_DIR)/%/gold/mseq.v $(EQUIV_DIR)/%/net/mseq.v
 $(EQUIV_DIR)/rtl/pass: export EQUIV_JOB = $(EQUIV_RTL_JOB)
 $(EQUIV_DIR)/layout/pass $(EQUIV_DIR)/case/pass: export EQUIV_JOB = $(EQUIV_LAYOUT_JOB)
+$(EQUIV_DIR)/spares/pass $(EQUIV_DIR)/spare_case/pass: export EQUIV_JOB = $(EQUIV_SPARE_JOB)
 
 # NETLISTS
 # The RTL ties scan_out to 0, so the reference leaves it out and each netlist
@@ -98,25 +122,56 @@ $(EQUIV_DIR)/%/gold/mseq.v: $(SYNTH_NETLIST) scripts/drop_output.py
 	mkdir -p $(@D)
 	python3 scripts/drop_output.py $< $@ scan_out
 
-$(EQUIV_DIR)/layout/net/mseq.v: $(EQUIV_DB) scripts/drop_output.py
+$(EQUIV_DIR)/layout/net/mseq_full.v: $(EQUIV_DB) scripts/drop_output.py
 	mkdir -p $(@D)
 	echo 'read_db $(abspath $<); write_verilog $(abspath $(@D))/mseq_layout.v' > $(@D)/write.tcl
 	$(LAYOUT) -exit $(@D)/write.tcl > $(@D)/write.log
 	python3 scripts/drop_output.py $(@D)/mseq_layout.v $@ scan_out
 
+# SPARE FLOPS
+# The pair list holds the register and the spare flop, one pair a line. Its
+# copy changes only with the list, so that another list builds the netlists
+# again.
+EQUIV_SPARE_NETLIST = python3 scripts/spare_netlist.py $< $@ --pairs $(EQUIV_DIR)/pairs.txt
+
+.PHONY: equiv-pairs
+$(EQUIV_DIR)/pairs.txt: equiv-pairs $(EQUIV_PAIRS)
+	mkdir -p $(@D)
+	cat /dev/null $(EQUIV_PAIRS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EQUIV_DIR)/layout/net/mseq.v: $(EQUIV_DIR)/layout/net/mseq_full.v $(EQUIV_DIR)/layout/gold/mseq.v \
+  $(EQUIV_DIR)/pairs.txt scripts/spare_netlist.py
+	$(EQUIV_SPARE_NETLIST) --rename $(EQUIV_DIR)/layout/gold/mseq.v --tie > $(@D)/spares.log
+
+$(EQUIV_DIR)/spares/gold/mseq.v: $(EQUIV_DIR)/layout/net/mseq_full.v $(EQUIV_DIR)/pairs.txt scripts/spare_netlist.py
+	mkdir -p $(@D)
+	$(EQUIV_SPARE_NETLIST) --tie --observe > $(@D)/spares.log
+
+$(EQUIV_DIR)/spares/net/mseq.v: $(EQUIV_DIR)/layout/net/mseq_full.v $(EQUIV_DIR)/pairs.txt scripts/spare_netlist.py
+	mkdir -p $(@D)
+	$(EQUIV_SPARE_NETLIST) --observe > $(@D)/spares.log
+
 # JOBS
 $(EQUIV_DIR)/rtl/pass: $(EQUIV_DIR)/rtl/ref/mseq_ref.v $(EQUIV_DIR)/rtl/net/mseq.v tools/check.mk
 $(EQUIV_DIR)/layout/pass: $(EQUIV_DIR)/layout/gold/mseq.v $(EQUIV_DIR)/layout/net/mseq.v tools/check.mk
+$(EQUIV_DIR)/spares/pass: $(EQUIV_DIR)/spares/gold/mseq.v $(EQUIV_DIR)/spares/net/mseq.v tools/check.mk
 
-$(EQUIV_DIR)/rtl/pass $(EQUIV_DIR)/layout/pass:
+$(EQUIV_DIR)/rtl/pass $(EQUIV_DIR)/layout/pass $(EQUIV_DIR)/spares/pass:
 	rm -f $@
 	printf '%s\n' "$$EQUIV_JOB" > $(@D)/job.yaml
 	$(EQUIV_RUN) || { grep -v 'at work' $(@D)/run.out | tail -n 20; exit 1; }
 	grep -o 'Verdict: EQUIVALENT (exit 0)' $(@D)/run.out
+	$(EQUIV_NAMES)
 	touch $@
 
+# A register that the checker pairs by its behaviour alone is a pair that no
+# name and no list gave, so it fails the job.
+$(EQUIV_DIR)/layout/pass: EQUIV_NAMES = grep -o '"renamed_count":0,' $(@D)/report.json \
+  || { grep -o '"renamed":[^]]*]' $(@D)/report.json; exit 1; }
+
 # The first NAND of the placed netlist becomes a NOR. The job must find a
-# difference. Once settled, it names the points that differ, not the cell.
+# difference and name that cell.
 $(EQUIV_DIR)/case/net/mseq.v: $(EQUIV_DIR)/layout/net/mseq.v
 	mkdir -p $(@D)
 	sed '0,/^ sky130_fd_sc_hd__nand2_1 /s// sky130_fd_sc_hd__nor2_1 /' $< > $@
@@ -128,7 +183,29 @@ $(EQUIV_DIR)/case/pass: $(EQUIV_DIR)/case/gold/mseq.v $(EQUIV_DIR)/case/net/mseq
 	printf '%s\n' "$$EQUIV_JOB" > $(@D)/job.yaml
 	$(EQUIV_RUN); test $$? -eq 1
 	grep -o 'Verdict: NOT-EQUIVALENT (exit 1)' $(@D)/run.out
-	grep -o 'points that differ, with registers paired by name or behaviour ([1-9][0-9]*)' $(@D)/run.out
+	grep -F "suspect: $$(cat $(@D)/net/changed_cell.txt) (sky130_fd_sc_hd__nor2_1)" $(@D)/run.out
+	touch $@
+
+# The first spare flop of the placed netlist takes its data from core_rst_n,
+# as a fix would that leaves the flop off the pair list. The spare job must
+# find a difference at that flop's output and nowhere else.
+$(EQUIV_DIR)/spare_case/gold/mseq.v: $(EQUIV_DIR)/spares/gold/mseq.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(EQUIV_DIR)/spare_case/net/mseq.v: $(EQUIV_DIR)/spares/net/mseq.v
+	mkdir -p $(@D)
+	sed '0,/\.D(spare_[a-z]*_[0-9]*_low)/s//.D(core_rst_n)/' $< > $@
+	grep -m 1 -o '^ sky130_fd_sc_hd__sdfrtp_1 [a-z0-9_]* (\.D(spare_[a-z]*_[0-9]*_low)' $< | cut -d ' ' -f 3 > $(@D)/changed_flop.txt
+	! cmp -s $< $@
+
+$(EQUIV_DIR)/spare_case/pass: $(EQUIV_DIR)/spare_case/gold/mseq.v $(EQUIV_DIR)/spare_case/net/mseq.v tools/check.mk
+	rm -f $@
+	printf '%s\n' "$$EQUIV_JOB" > $(@D)/job.yaml
+	$(EQUIV_RUN); test $$? -eq 1
+	grep -o 'Verdict: NOT-EQUIVALENT (exit 1)' $(@D)/run.out
+	grep -o '"differences_found":[0-9]*' $(@D)/report.json | grep -x '"differences_found":1'
+	grep -F "Found difference for PO: $$(cat $(@D)/net/changed_flop.txt)_q (index 0)" $(@D)/run.out
 	touch $@
 
 # SCAN SHIFT
