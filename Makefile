@@ -30,6 +30,7 @@ help:
 	@echo "make eco-base    the fix in metal on release 1.2's base layout, to GDS"
 	@echo "make eco-revb    the same on release 1.2's revision B"
 	@echo "make check-start release 1.2's layouts, rebuilt, against their checksums"
+	@echo "make fix-picture the base's metal fix over its layout (doc/images/mseq_fix.png)"
 	@echo "make revb-flow   revision B as an ECO on the routed database of the base's own flow"
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
 	@echo "make signoff     both revisions from release 1.2's layouts to the fixed GDS, then sign-off"
@@ -84,6 +85,16 @@ SPARE_IMAGE ?= doc/images/mseq_spares.png
 spare-picture: $(SIGNOFF_DEF) scripts/cone_picture.py $(SRAM_LEFS)
 	python3 scripts/cone_picture.py $(SIGNOFF_DEF) /dev/null $(SPARE_IMAGE) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --cone-pattern 'spare_*' --width 1200
+
+# The base's metal fix: the whole die with the fix's box (left), and in that
+# box the spares that the fix uses (cyan), the rest of their clusters (blue)
+# and the fix's wires on met1 (orange) and met2 (green) over the other cells.
+FIX_IMAGE ?= doc/images/mseq_fix.png
+
+.PHONY: fix-picture
+fix-picture: $(SIGNOFF_DEF) $(ECO_TABLE) scripts/fix_picture.py $(SRAM_LEFS)
+	python3 scripts/fix_picture.py $(SIGNOFF_DEF) $(ECO_TABLE) $(BASE_DIR)/reports/eco_nets.txt $(FIX_IMAGE) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # PROTOCOL MODELS
 model:

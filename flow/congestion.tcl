@@ -2,6 +2,13 @@
 # Every net is routed again from scratch with the flow's layer reserve, so that
 # layouts compare on equal terms whatever their own incremental routes left.
 read_db $::env(CONGESTION_DB)
+
+# A database read from a DEF keeps its detailed wires as routes, so the wires
+# are taken out first.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
 source [file join [file dirname [info script]] route_layers.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
