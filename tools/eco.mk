@@ -136,19 +136,29 @@ $(eval $(call metal_fix,revb,$(START_DEF_revb),$(REVB_FIX_DIR),constraints/mseq_
 # CONGESTION
 # Every net of each start and fixed layout routed again globally with the
 # flow's reserve (flow/congestion.tcl), one session each.
-CONGESTION_DBS := start_base:$(START_TREE)/build/flow/results/sky130hd/mseq/base/6_final.odb fix_base:$(BASE_DB) \
-  start_revb:$(START_TREE)/build/revb/final.odb fix_revb:$(REVB_DB)
+# The start layouts are read from their DEFs like the fixed ones, so that
+# both list their nets in the same order.
 CONGESTION_DIR := build/congestion
+CONGESTION_DBS := start_base:$(CONGESTION_DIR)/start_base.odb fix_base:$(BASE_DB) \
+  start_revb:$(CONGESTION_DIR)/start_revb.odb fix_revb:$(REVB_DB)
+
+$(CONGESTION_DIR)/start_%.odb: $(START_DIR)/%.pass flow/metal_eco_db.tcl
+	mkdir -p $(@D)
+	LAYOUT_LEFS="$(ECO_LEFS)" ECO_DEF=$(START_DEF_$*) ECO_OUTPUT=$@ $(LAYOUT) -exit flow/metal_eco_db.tcl > $(@:.odb=_db.log) 2>&1
 
 .PHONY: congestion-fix
-congestion-fix: $(BASE_DB) $(REVB_DB)
+congestion-fix: $(BASE_DB) $(REVB_DB) $(CONGESTION_DIR)/start_base.odb $(CONGESTION_DIR)/start_revb.odb
 	mkdir -p $(CONGESTION_DIR)
-	for pair in $(CONGESTION_DBS); do \
+	set -o pipefail; for pair in $(CONGESTION_DBS); do \
 	  CONGESTION_DB=$${pair#*:} CONGESTION_REPORT=$(CONGESTION_DIR)/$${pair%%:*}.rpt \
 	  $(shell sed -n "s/^export \(M[AI][XN]_[A-Z_]*LAYER\) = /\1=/p" flow/config.mk) \
 	  $(LAYOUT) -threads $(NUM_CORES) -exit flow/congestion.tcl > $(CONGESTION_DIR)/$${pair%%:*}.log 2>&1 || exit 1; \
 	  echo "$${pair%%:*} $$(grep '^CONGESTION' $(CONGESTION_DIR)/$${pair%%:*}.log)"; \
 	done | tee $(CONGESTION_DIR)/summary.txt
+	set -o pipefail; for pair in base:$(BASE_DIR) revb:$(REVB_FIX_DIR); do \
+	  echo "fix_$${pair%%:*} $$(python3 scripts/congestion_nets.py $(CONGESTION_DIR)/fix_$${pair%%:*}.rpt \
+	    $${pair#*:}/reports/eco_nets.txt)" || exit 1; \
+	done | tee -a $(CONGESTION_DIR)/summary.txt
 
 # START LAYOUTS AGAINST THE FIX
 # Release 1.2's netlists against the fixed RTL's, with the fix's register
