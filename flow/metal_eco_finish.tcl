@@ -12,6 +12,17 @@ if {$violations} { utl::error FLW 981 "$violations antenna violations on the fix
 read_extracted $reports/eco_final
 timing_report $reports/eco_final_timing.rpt
 
+# No cell can be resized, so a slew or load over its limit must be mended by
+# the choice of spares and wiring.
+set electrical 0
+foreach mode {func shift} {
+  set_mode $mode
+  incr electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set_mode func
+utl::info FLW 982 "slew and capacitance: $electrical violations"
+if {$electrical} { utl::error FLW 985 "$electrical slew or capacitance violations on the fixed layout" }
+
 # NETLIST
 set physical {}
 foreach inst [$block getInsts] {
