@@ -63,7 +63,8 @@ early: $(PLACE_DEF)
 # Revision B is signed off even if the base fails.
 signoff:
 	rm -rf $(START_DIR) $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
-	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(FLOW_WORK)/synth $(SYNTH_NETLIST)
+	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate $(FLOW_WORK)/synth \
+	  $(SYNTH_NETLIST)
 	$(MAKE) check-start check-start-case
 	$(MAKE) $(SIGNOFF_NETLIST)
 	$(MAKE) eco-base eco-revb
@@ -73,6 +74,11 @@ signoff:
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(BASE_DB) SCAN_DB=$(BASE_DB) EQUIV_PAIRS=$(ECO_REGISTERS)
 	$(MAKE) check-masks check-masks-case equiv-start-case check-spares-used check-spares-used-case congestion-fix
 	$(MAKE) check-revb
+	$(MAKE) sim-gate sim-gate-wrap sim-gate-deposit-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=fix_base
+	$(MAKE) sim-gate sim-gate-wrap GATE_NETLIST=$(REVB_NETLIST) GATE_NAME=fix_revb
+	$(MAKE) sim-gate-wrap-miss GATE_NETLIST=$(START_TREE)/build/flow/results/sky130hd/mseq/base/6_final.v \
+	  GATE_NAME=start_base
+	$(MAKE) sim-gate-wrap-miss GATE_NETLIST=$(START_TREE)/build/revb/final.v GATE_NAME=start_revb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq || status=1; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq_revb || status=1; \
