@@ -8,7 +8,8 @@ fixes. Rows P1 to P13 come from the plan review (P13 was not taken), S1 to S6 fr
 second review, and A1 and A2 were found while the interface document was derived. Rows
 C1 to C10 come from the closure of the base revision: a review of the tag release that
 fixed A2, the protocol model, and bench runs written from the specification. Rows R1 to
-R6 come from the review of release 1.0.
+R6 come from the review of release 1.0, R7 to R13 from that of release 1.1, and R14 to
+R20 from that of release 1.2 and the work on release 1.3.
 
 Testbench runs are named as the testbench names them (workload, limit_jumps,
 boundaries, delay_limits, errors, overflow, table, resets, reset_random, register,
@@ -149,7 +150,7 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - Bench run delay_limits covers ring index and lap over many laps at RING_BURSTS =
        64. Bench run timeline_wrap starts the counters just before the 32-bit timeline
        and the request numbers wrap. Bench run burst_wrap starts them just before the
-       48-bit wrap and fails (row C3).
+       48-bit wrap and passes since the fix of row C3.
    * - S2
      - The lead is 696 beats and arready stays low for 1,000 cycles. The output passes
        about 12 bursts whose AR never issued. When arready rises they take slots that
@@ -246,9 +247,15 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - Burst counts started at 2^48 - 30. After the wrap both steppers take the next
        bursts as lying before burst 0, so 288 beats leave invalid without a status bit.
      - Low
-     - None. The specification keeps the 48-bit counts from wrapping in service (2.8
-       years), and a core reset starts them again from 0.
-     - Bench run burst_wrap, a listed miss, run by ``make sim`` and not by sign-off
+     - Fixed in the RTL after RTL freeze, because bench run burst_wrap failed. A flag
+       (``u_traj.counts_high``), set by the first valid request at burst 2^47 or above
+       and cleared only by the core reset, masks the borrow in both steppers. Where bit
+       47 of a queued burst and of the write-completed count differ, the scheduler takes
+       the order from bit 46 of the burst. Release 1.3 wires the fix into both
+       revisions' release 1.2 layouts from the spare pool (row R14).
+     - Bench run burst_wrap in both simulators (``make sim``) and in CI with
+       timeline_wrap (``make sim-wrap``). Sign-off does not run it, because its netlists
+       lack the counters that it sets. At gate level on both revisions (row R14)
    * - C4
      - The bench judged ``reg_ack`` only from the second ``cfg_clk`` edge of a register
        port reset. The mutant that never resets ``u_cfg_reset_sync.synced`` survived.
@@ -421,7 +428,8 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
        the checker's certificate. Sign-off's equiv check still compares register by
        register. The job's bad case (a NAND made a NOR) must now give the differing
        points, as this mode names no suspect cell.
-     - ``make equiv``, ``make equiv-revb``, ``make equiv-case``, sign-off's equiv
+     - ``make equiv``, ``make equiv-revb``, ``make equiv-case``, sign-off's equiv.
+       Replaced by row R15 in release 1.3
    * - R13
      - The base's ss Liberty model read two ``ddr_rdata`` hold checks 13 and 15 ps better
        than flat timing, over the 10 ps tolerance.
@@ -431,3 +439,76 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
        them. The diodes' pin load (about 1 fF each) is left out of both.
      - Run 23, ``make check-models`` (0 misses on both revisions at every corner) and
        its broken case
+   * - R14
+     - The fix for row C3 is designed, but neither layout carries it, and burst_wrap still
+       fails.
+     - Medium
+     - The RTL takes the fix. Each revision's release 1.2 layout, rebuilt from that
+       release's commit and held to its checksums, takes it in metal: 10 spares of six
+       clusters (``spare_sched_02``, ``_07``, ``_10``, ``_11``, ``spare_compress_05``
+       and ``spare_traj_11``) and 24 rewired nets, on mcon, met1, via and met2. No cell
+       is added, removed, moved or resized, and every other net keeps its wiring. Two
+       of the spares are buffers, which sign-off's slew limit asked for.
+     - Run 25: sign-off's frozen (against release 1.2's layout), equiv, rtl, routing,
+       antenna and slack checks on both revisions. burst_wrap on each fixed netlist
+       passes at gate level (``make sim-gate-wrap``) and fails on release 1.2's with
+       exactly the RTL's errors (``make sim-gate-wrap-miss``). ``make check-masks`` and
+       its case
+   * - R15
+     - The project's equivalence job of the final netlists matches registers freely and
+       compares them settled (row R12), which is weak for a functional fix.
+     - Medium
+     - The layout job pairs registers one to one by name again, on a copy of the
+       netlist whose unused spare flops are tied low; a third job proves them constant
+       after one tick of each clock. The fix's spare flop takes its register's name by
+       a list. A pair by behaviour alone fails the job. The checker pairs the raw
+       netlist only when every register has a partner, and its rule for spare
+       registers wants free pairing, so the copy stands between.
+     - ``make equiv`` and ``make equiv-revb`` on the fixed netlists (11,416 registers
+       by name). ``make equiv-start-case``: release 1.2's netlists against the fixed
+       RTL fail at exactly the fix's four registers. ``make equiv-case``: a NAND made a
+       NOR is named as suspect, and a spare flop given data fails the third job
+   * - R16
+     - Revision B's west-mouth count rose from 0 to 7 edges in the re-route measure of
+       release 1.2 (row R10). The fix must keep out of the mouth and the notch corner.
+     - Medium
+     - The splice fails if a wire of the fix enters the mouth or the corner, and none
+       does. Every other net keeps its wiring, so the detailed wiring at the mouth is
+       release 1.2's. The re-route measure now reads both layouts from their DEFs, with
+       the detailed wires taken out, so that start and fix route on equal terms. It
+       moves with any change of the netlist, since global routing negotiates over the
+       whole die: base 11 to 16 west-mouth edges, revision B 16 to 15, with no fix net
+       on any edge over the reserve. The hot spot is left as open, as release 1.2
+       left it.
+     - Run 25, ``make congestion-fix`` (table in the run record)
+   * - R17
+     - A release run of revision B was killed for memory beside three other sign-off
+       runs (run 24).
+     - Low
+     - The release runs go one configuration at a time or two side by side with
+       nothing else on the machine, and the free memory is watched; run 26 records the
+       peak.
+     - Run 26
+   * - R18
+     - The integration notes have no record of a fix made in metal.
+     - Low
+     - The integration notes record the fix of each revision: spares with their cluster,
+       cell and new connections, the nets rewired, the layers changed and how a chip
+       with release 1.2's masks takes it.
+     - Integration notes, section Spare cells
+   * - R19
+     - Sign-off's frozen layer item counts the li1 square of each new mcon contact as a
+       change of li1, so li1 can't stand among the frozen layers of a metal fix.
+     - Low
+     - ``layers`` names via4 and met5. ``make check-masks`` compares both GDS files,
+       cells included, in windows around the changed nets, and finds li1 unchanged and
+       only mcon, met1, via and met2 changed; it fails when met2 is left out of the
+       allowed layers.
+     - ``make check-masks`` and ``check-masks-case``
+   * - R20
+     - The floorplan check stopped on a final DEF: the router's antenna-load buffers
+       have an open output, and the scan walk followed them.
+     - Low
+     - The walk passes over a repeater whose output is open. The check now runs on the
+       fixed layout of the base.
+     - ``make check-floorplan`` on the final DEF, ``check-floorplan-case``

@@ -252,7 +252,8 @@ Spare cells
 -----------
 
 Both revisions carry 60 clusters of spare cells for a change of function in metal alone.
-They are placed with the design, held in place (FIRM), and unused in both revisions. The
+They are placed with the design and held in place (FIRM). Release 1.3 uses 10 of them in
+each revision for the burst-count wrap fix (below); the others are unused. The
 rule behind them is in the design plan, section Spare cells. The picture of the base
 (``doc/images/mseq_spares.png``) shows the clusters in cyan.
 
@@ -325,8 +326,98 @@ Using a spare
   repairs leave them alone. The flag must be cleared on the spare and on its tie net
   before a pin is rewired, or the database refuses the change. The flops are not
   dont_touch, because the tree builder must reach them.
-- The list marks each tie cell as ``tie``. A probe that rewired one mux select and one
-  flop's D on revision B's database listed exactly those two cells as used.
+- The list marks each tie cell as ``tie``. In release 1.3 each revision's list marks
+  exactly the 10 spares of the fix as used (``make check-spares-used``).
+- A fix read from the DEF, as ours is, meets no dont_touch flag, since DEF does not
+  carry it.
+- The project's equivalence job pairs a used spare flop with its register by a list
+  (``flow/burst_wrap_registers.txt``) and proves every unused spare flop constant.
+
+Metal fix of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 wires the fix for the wrap of the 48-bit burst counts (design review row
+C3) into release 1.2's layout of each revision, with no cell added, removed, moved or
+resized. Both revisions use the same 10 spares of six clusters and rewire the same 24
+nets. The fix's table
+is ``flow/burst_wrap_eco.csv``, and ``make eco-base`` and ``make eco-revb`` apply it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Spare
+     - Cell
+     - New connections
+   * - ``spare_sched_10_buf0``
+     - buf_4
+     - A ``u_traj.u_issue.request_valid``, X ``eco_request_valid`` to ``aoi0`` of
+       ``spare_sched_02``, about 270 um away
+   * - ``spare_sched_02_flop0``
+     - sdfrtp_1
+     - The register ``counts_high``. D from ``eco_counts_high_next``. Q (on
+       ``spare_sched_02_flop0_q``, its chain net) also drives ``aoi0`` B1 and ``buf0`` A.
+       CLK, RESET_B, SCE and the chain stay.
+   * - ``spare_sched_02_aoi0``
+     - a21oi_2
+     - A1 ``eco_request_valid``, A2 ``u_traj.u_issue.request_burst[47]``, B1 the flag; Y
+       ``eco_counts_high_next_n``
+   * - ``spare_sched_02_inv0``
+     - inv_2
+     - A ``eco_counts_high_next_n``, Y ``eco_counts_high_next``
+   * - ``spare_sched_02_buf0``
+     - buf_4
+     - A the flag, X ``eco_counts_high`` to the issue stepper's mux and ``buf0`` of
+       ``spare_sched_07``
+   * - ``spare_sched_07_buf0``
+     - buf_4
+     - A ``eco_counts_high``, X ``eco_counts_high_east`` to the output stepper's mux
+   * - ``spare_compress_05_mux0``
+     - mux2_2
+     - S ``eco_counts_high``, A0 the issue stepper's borrow (``_28385_``), A1 tied low; X
+       ``eco_issue_negative_next`` to D of ``u_traj.u_issue.stage2_negative``
+   * - ``spare_traj_11_mux0``
+     - mux2_2
+     - S ``eco_counts_high_east``, A0 the output stepper's borrow (``_28490_``), A1 tied
+       low; X ``eco_output_negative_next`` to D of ``u_traj.u_output.stage2_negative``
+   * - ``spare_sched_11_xor0``
+     - xor2_1
+     - A the next head burst's bit 47 (``_04830_``, D of ``u_sched.head[75]``), B the
+       inverse of ``u_wstage.write_completed[47]`` (``_04156_``); X
+       ``eco_head_order_kept``, high where bit 47 of both is equal
+   * - ``spare_sched_11_mux0``
+     - mux2_2
+     - S ``eco_head_order_kept``, A1 the plain compare (``_26569_``), A0 the next head
+       burst's bit 46 (``_04806_``, D of ``u_sched.head[74]``); X
+       ``eco_head_written_next`` to D of ``u_sched.head_written``
+
+Nets rewired, the same in both revisions:
+
+- Nine new nets: ``eco_request_valid``, ``eco_counts_high_next_n``,
+  ``eco_counts_high_next``, ``eco_counts_high``, ``eco_counts_high_east``,
+  ``eco_issue_negative_next``, ``eco_output_negative_next``, ``eco_head_order_kept``
+  and ``eco_head_written_next``.
+- Six tie nets that lose pins: ``spare_sched_02_low``, ``spare_sched_07_low``,
+  ``spare_sched_10_low``, ``spare_sched_11_low``, ``spare_compress_05_low`` and
+  ``spare_traj_11_low``.
+- Nine nets that gain a load or lose one to a mux: ``u_traj.u_issue.request_valid``,
+  ``u_traj.u_issue.request_burst[47]``, ``spare_sched_02_flop0_q``, ``_28385_``,
+  ``_28490_``, ``_04830_``, ``_04806_``, ``_04156_`` and ``_26569_``.
+
+``request_burst[47]`` keeps all of its wire on met1 to met4 and gains a branch on met1
+and met2. The others are routed anew on met1 and met2. Every other net keeps its wiring
+line for line in the DEF, the 1,582 clock nets among them, and no wire of the fix enters
+the reorder buffer's west mouth or the notch's inner corner. The masks that change are
+mcon, met1, via and met2 (four), in both revisions; li1 under the new contacts stays
+inside the cells' own pins, so its mask is unchanged (``make check-masks``).
+
+A chip built with release 1.2's masks takes the fix by making those four masks again
+from release 1.3's GDS of its revision and keeping every other mask of release 1.2,
+from diffusion to li1 and from via2 to met5. Release 1.3's views (GDS, LEF abstract,
+netlist, Liberty, SPEF, constraints) replace release 1.2's. The LEF abstract, the pins
+and the clock tree do not change, so the top level's floorplan and routing stand. In the
+netlist the register keeps the spare's instance name, ``spare_sched_02_flop0``, and its
+place in its scan chain, so the chain lengths and the scan order stay.
 
 Hand-off views
 --------------

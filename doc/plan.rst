@@ -685,58 +685,79 @@ place and whether it is used (``mseq_spares.csv``).
 The known fix
 ~~~~~~~~~~~~~
 
-Bench run burst_wrap fails at the wrap of the 48-bit burst counts (review row C3). The
-smallest change that makes it pass on the locked bench and model is kept as
-``doc/burst_wrap_fix.patch``. It was tried in a scratch build only: burst_wrap, timeline
-_wrap, the twelve standard runs, tag_limit and tag_shortfall pass in Verilator, and
-burst_wrap in Poppy.
+The RTL carries the fix for the wrap of the 48-bit burst counts (review row C3), and
+release 1.3 wires it into release 1.2's layouts from the pool in metal alone.
 
-- Both steppers take a burst as lying before burst 0 when the count borrows. After the
-  wrap the count borrows again, as at start-up. One new flag (``counts_high``, set once
-  a request reaches bit 47 of the burst count, cleared by the core reset) tells the two
-  apart, and masks the borrow.
-- The scheduler's test that a burst's write has completed is a plain 48-bit compare.
-  Where bit 47 of the burst and of the completed count differ, the order comes from bit
-  46, since a queued burst lies far within 2^46 bursts of the completed count.
+- A stepper takes a position as lying before burst 0 when the subtraction of the delay
+  from the beat's burst count borrows. After the wrap the subtraction borrows again, as
+  at start-up. A flag in ``mseq_traj`` (``counts_high``) tells the two cases apart and
+  masks the borrow in both steppers. It is set by the first valid request whose burst
+  has bit 47 set, and only the core reset clears it. The request burst register has no
+  reset, so the set term includes ``request_valid``.
+- The scheduler issues a read only once its burst lies below the write-completed count.
+  A queued burst lies far within 2^46 bursts of that count, so where bit 47 of the two
+  differs, bit 46 of the burst gives the order, and the plain compare decides otherwise.
 
-The change needs 8 cells, counted against the base's netlist as a metal fix would build
-them. Synthesis of the changed modules adds the same single flop and remaps the rest,
-so the hand count is what the pool must carry.
+Synthesis adds the flag as one register, ``u_traj.counts_high``, and remaps the changed
+logic. The netlist has 39,303 cells and 11,416 registers, against 39,307 and 11,415
+without the fix. Bench run burst_wrap starts the counts 30 bursts before the wrap and
+passes with the other runs in both simulators. CI runs it on the RTL with timeline_wrap,
+because sign-off's netlists lack the counters that the wrap runs set by name.
+
+Against release 1.2's netlist the fix needs 8 logic cells and two buffers. The netlist
+already holds each next head burst bit (the D input of ``u_sched.head[75]`` and
+``[74]``) and the inverse of the completed count's bit 47, so the scheduler's change is
+one XOR and one mux. The stepper mux takes its select from the flag, with A1 left tied
+low, so the flag needs no inverse.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 24 22
+   :widths: 26 30 22 22
 
    * - Cells
      - Function
      - Cluster
-     - Distance to its logic
-   * - 1 ``sdfrtp_1``, 1 ``a21oi_2``, 2 ``inv_2``
-     - Flag, its set term and its inverse
+     - Next to
+   * - 1 ``sdfrtp_1``, 1 ``a21oi_2``, 1 ``inv_2``, 1 ``buf_4``
+     - Flag, its set term, and its drive
+     - ``spare_sched_02``
+     - ``request_burst[47]``
+   * - 1 ``buf_4``
+     - ``request_valid`` to the set term
      - ``spare_sched_10``
-     - 67 um from ``request_valid``
+     - ``request_valid``
+   * - 1 ``buf_4``
+     - The flag on to the output stepper
+     - ``spare_sched_07``
+     - halfway
    * - 1 ``mux2_2``
      - Issue stepper's borrow
      - ``spare_compress_05``
-     - 44 um
+     - its ``stage2_negative``
    * - 1 ``mux2_2``
      - Output stepper's borrow
      - ``spare_traj_11``
-     - 113 um
+     - its ``stage2_negative``
    * - 1 ``xor2_1``, 1 ``mux2_2``
      - Write-completed compare
      - ``spare_sched_11``
-     - 52 um from ``head_written``
+     - ``head_written``
 
-The pool carries the fix without a change of rule. Each cluster has one mux, and the fix
-needs one at three places that are hundreds of um apart, so each takes a different
-cluster. The longest new net is the flag's inverse to the output stepper's mux, about
-520 um, or about 0.3 ns of wire at ss. Its path starts at the new flop and ends after
-about 1 ns, far inside the period. The borrow paths gain a mux (about 0.4 ns at ss) and
-10 um of wire on slack of +2.06 and +1.86 ns. The scheduler's test gains a mux and about
-100 um on +1.45 ns, which leaves about +1.0 ns. These are estimates from the base's
-placement and 0.1 ns per 200 um of wire. The fix itself, its equivalence with the
-patched RTL and its routing belong to the next change.
+The flag sits beside ``request_burst[47]`` rather than ``request_valid``, because every
+copy of that bit has wire on met3 and met4, and only a short branch stays on met1 and
+met2. With the flag beside ``request_valid``, the long branch from ``request_burst[47]``
+found the net's met4 wire and would have changed four more masks. ``request_valid`` is
+driven by an ``sdfrtp_1`` and its branch of about 270 um took 0.94 ns of slew against the
+0.75 ns limit, so it goes through a buffer beside its register. The flag's own net reached
+both steppers in about 940 um, and the flow read up to 0.82 ns of slew at the output
+stepper's mux, so a second buffer halfway drives that part. Release 1.2's plan put the
+flag in ``spare_sched_10`` and assumed a multiplexed burst net; the netlist has none, and
+the head register's D inputs serve instead.
+
+After routing, the scheduler's compare is the base's worst path at ss in the flow's own
+timing (+0.405 ns), through the next head burst, the XOR and the mux's select. Revision
+B's worst path stays its own (+0.202 ns in the flow). The integration notes (section
+Spare cells) record the fix of each revision.
 
 Revision B
 ----------
