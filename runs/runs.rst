@@ -359,3 +359,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.608
      - base placement
+   * - `25 <25_metal_fix.rst>`_ metal fix on release 1.2, base
+     - 69d9b41
+     - GDS (fix in metal)
+     - +0.405 (flow); +0.772 (sign-off)
+     - 0
+     - +0.017 (flow); +0.113 (sign-off)
+     - not routed again (the fix's nets only)
+     - 398 (notch pins)
+     - 0.605
+     - 46.07% (final layout)
+   * - `25 <25_metal_fix.rst>`_ metal fix on release 1.2, revision B
+     - 69d9b41
+     - GDS (fix in metal)
+     - +0.202 (flow); +0.195 (sign-off)
+     - 0
+     - +0.017 (flow); +0.111 (sign-off)
+     - not routed again (the fix's nets only)
+     - 398 (notch pins)
+     - 0.608
+     - base placement
