@@ -477,10 +477,10 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
        release 1.2's. The re-route measure now reads both layouts from their DEFs, with
        the detailed wires taken out, so that start and fix route on equal terms. It
        moves with any change of the netlist, since global routing negotiates over the
-       whole die: base 11 to 16 west-mouth edges, revision B 16 to 15, with no fix net
+       whole die: base 11 to 14 west-mouth edges, revision B 16 to 17, with no fix net
        on any edge over the reserve. The hot spot is left as open, as release 1.2
        left it.
-     - Run 25, ``make congestion-fix`` (table in the run record)
+     - Runs 25 and 26, ``make congestion-fix`` (table in run 25's record)
    * - R17
      - A release run of revision B was killed for memory beside three other sign-off
        runs (run 24).

@@ -164,20 +164,24 @@ from a DEF kept its wires as routes and wrote no report.
      - 11 (13)
      - 
    * - Base, fixed
-     - 30
-     - 39
-     - 16 (22)
-     - none
+     - 35
+     - 41
+     - 14 (17)
+     - none of 24
    * - Revision B, release 1.2
      - 31
      - 36
      - 16 (19)
      - 
    * - Revision B, fixed
-     - 29
-     - 36
-     - 15 (19)
-     - none
+     - 35
+     - 43
+     - 17 (22)
+     - none of 24
+
+These are the final layouts, measured at 2 threads here and at 6 in run 26 with the same
+counts. The fix's first complete version, with 20 nets and no buffers, read 30 (16) and
+29 (15).
 
 No wire of the fix enters the mouth, and no fix net crosses an edge over the reserve
 anywhere. The counts move because global routing negotiates over the whole die, and 24
