@@ -379,3 +379,23 @@ without taps and macros.
      - 398 (notch pins)
      - 0.608
      - base placement
+   * - `26 <26_release_1_3.rst>`_ make signoff and release, base
+     - fe56ec2
+     - sign-off, SIGNOFF PASS; --release SIGNOFF PASS
+     - +0.772
+     - 0
+     - +0.113
+     - not routed again (the fix's nets only)
+     - 0 (sign-off)
+     - 0.605
+     - 46.07% (final layout)
+   * - `26 <26_release_1_3.rst>`_ make signoff and release, revision B
+     - fe56ec2
+     - sign-off, SIGNOFF PASS; --release SIGNOFF PASS
+     - +0.195
+     - 0
+     - +0.111
+     - not routed again (the fix's nets only)
+     - 0 (sign-off)
+     - 0.608
+     - base placement
