@@ -27,13 +27,11 @@ help:
 	@echo "make place       synthesis, floorplan and placement"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
 	@echo "make early       sign-off's early check on the placed design"
-	@echo "make eco-base    the fix in metal on release 1.2's base layout, to GDS"
-	@echo "make eco-revb    the same on release 1.2's revision B"
-	@echo "make check-start release 1.2's layouts, rebuilt, against their checksums"
-	@echo "make fix-picture the base's metal fix over its layout (doc/images/mseq_fix.png)"
-	@echo "make revb-flow   revision B as an ECO on the routed database of the base's own flow"
+	@echo "make final       the base revision to GDS"
+	@echo "make revb        revision B, the ECO on the base's routed database, to GDS"
+	@echo "make congestion  every net of both final layouts routed again globally"
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
-	@echo "make signoff     both revisions from release 1.2's layouts to the fixed GDS, then sign-off"
+	@echo "make signoff     both revisions from a clean build to GDS, then sign-off"
 	@echo "make views       hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make check-models       each Liberty model against the block's flat timing, port by port"
 	@echo "make check-models-case  a broken model, which must fail"
@@ -56,29 +54,21 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# Rebuilds release 1.2's layouts of both revisions from that release's commit,
-# checks them against its checksums, synthesizes the present RTL, takes the
-# fix into each layout in metal alone, writes the hand-off views, runs the
-# project's own checks on each final layout, then the sign-off command on each.
-# Revision B is signed off even if the base fails.
+# Rebuilds both revisions from an empty build folder to GDS and the hand-off
+# views, runs the project's own checks on each final layout, then the
+# sign-off command on each. Revision B is signed off even if the base fails.
 signoff:
-	rm -rf $(START_DIR) $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
-	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate $(FLOW_WORK)/synth \
-	  $(SYNTH_NETLIST)
-	$(MAKE) check-start check-start-case
-	$(MAKE) $(SIGNOFF_NETLIST)
-	$(MAKE) eco-base eco-revb
+	rm -rf $(BUILD)/flow $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
+	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate
+	$(MAKE) final
+	$(MAKE) revb
 	$(MAKE) views
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(SIGNOFF_DEF)
 	$(MAKE) check-clock-tree check-notch-pins check-view-sdc-case check-models check-models-case
-	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(BASE_DB) SCAN_DB=$(BASE_DB) EQUIV_PAIRS=$(ECO_REGISTERS)
-	$(MAKE) check-masks check-masks-case equiv-start-case check-spares-used check-spares-used-case congestion-fix
-	$(MAKE) check-revb
-	$(MAKE) sim-gate sim-gate-wrap sim-gate-deposit-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=fix_base
-	$(MAKE) sim-gate sim-gate-wrap GATE_NETLIST=$(REVB_NETLIST) GATE_NAME=fix_revb
-	$(MAKE) sim-gate-wrap-miss GATE_NETLIST=$(START_TREE)/build/flow/results/sky130hd/mseq/base/6_final.v \
-	  GATE_NAME=start_base
-	$(MAKE) sim-gate-wrap-miss GATE_NETLIST=$(START_TREE)/build/revb/final.v GATE_NAME=start_revb
+	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
+	$(MAKE) check-revb congestion
+	$(MAKE) sim-gate sim-gate-wrap sim-gate-deposit-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
+	$(MAKE) sim-gate sim-gate-wrap GATE_NETLIST=$(REVB_NETLIST) GATE_NAME=revb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq || status=1; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq_revb || status=1; \
@@ -91,16 +81,6 @@ SPARE_IMAGE ?= doc/images/mseq_spares.png
 spare-picture: $(SIGNOFF_DEF) scripts/cone_picture.py $(SRAM_LEFS)
 	python3 scripts/cone_picture.py $(SIGNOFF_DEF) /dev/null $(SPARE_IMAGE) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --cone-pattern 'spare_*' --width 1200
-
-# The base's metal fix: the whole die with the fix's box (left), and in that
-# box the spares that the fix uses (cyan), the rest of their clusters (blue)
-# and the fix's wires on met1 (orange) and met2 (green) over the other cells.
-FIX_IMAGE ?= doc/images/mseq_fix.png
-
-.PHONY: fix-picture
-fix-picture: $(SIGNOFF_DEF) $(ECO_TABLE) scripts/fix_picture.py $(SRAM_LEFS)
-	python3 scripts/fix_picture.py $(SIGNOFF_DEF) $(ECO_TABLE) $(BASE_DIR)/reports/eco_nets.txt $(FIX_IMAGE) \
-	  $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # PROTOCOL MODELS
 model:

@@ -87,8 +87,6 @@ check-floorplan-case:
 	awk '$$1 == "FAIL" { print $$2 }' $(FLOW_WORK)/check_floorplan_bad.log | diff - tests/cases/floorplan_bad.expected
 
 # SIGN-OFF FILES
-# The layout is the metal fix of release 1.2's (flow/eco.mk), and the
-# synthesized netlist that of the present RTL.
 SIGNOFF_FILES := build/mseq
 SIGNOFF_NETLIST := $(SIGNOFF_FILES)/synth.v
 SIGNOFF_DEF := $(SIGNOFF_FILES)/final.def
@@ -99,6 +97,21 @@ SIGNOFF_VERILOG := $(SIGNOFF_FILES)/final.v
 $(SIGNOFF_NETLIST): $(SYNTH_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
+
+$(SIGNOFF_DEF): $(FINAL_DB)
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.def $@
+
+# The final netlist, without fill and tap cells
+$(SIGNOFF_VERILOG): $(FINAL_DB)
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+# The flow streams the block's pins on datatype 16 alone. They are copied to
+# the drawing datatype 20, or a wire of the top level could end short of them.
+$(SIGNOFF_GDS): $(FINAL_GDS) flow/gds_pins.py
+	mkdir -p $(@D)
+	klayout -zz -rd input=$< -rd output=$@ -r flow/gds_pins.py
 
 $(SIGNOFF_IMAGE): $(SIGNOFF_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
@@ -156,7 +169,7 @@ VIEWS_DIR := build/views
 # find access points on every pin of the abstract, placed in a bare top level.
 NOTCH_DEF ?= $(SIGNOFF_DEF)
 NOTCH_LEF ?= $(VIEWS_DIR)/base/mseq.lef
-ROUTER_REPORT ?= build/mseq/reports/eco_route_b_drc.rpt
+ROUTER_REPORT ?= $(FLOW_WORK)/reports/sky130hd/mseq/base/5_route_drc.rpt
 PIN_ACCESS = TECH_LEF=$(firstword $(LAYOUT_LEFS)) TRACKS=$(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl \
   openroad -no_init -threads $(NUM_CORES) -exit scripts/check_pin_access.tcl
 

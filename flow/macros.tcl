@@ -38,7 +38,7 @@ foreach {x y} $::env(DIE_AREA) {
 set corner_keepout 400.0
 set wide_channel 100.0
 set staging_band 150.0      ;# staging write side and W reads
-set read_band 200.0         ;# capture, decompressor and aligner
+set read_band 260.0         ;# capture, decompressor and aligner
 set east_channel 110.0      ;# output registers and m_axis pins
 
 set staging_width [expr {[[[sram u_wstage u_ram 0] getMaster] getWidth] / 1000.0}]
@@ -76,6 +76,19 @@ place_sram [sram u_rob u_ram 0] $west_column $upper_row MX
 place_sram [sram u_rob u_ram 1] $east_column $upper_row MX
 place_sram [sram u_rob u_ram 2] $west_column $lower_row R0
 place_sram [sram u_rob u_ram 3] $east_column $lower_row R0
+
+# READ BAND MOUTH
+# The band's capture, decompressor and aligner cells crowd the band's west
+# opening, where all of its wires to the rest of the core pass between the
+# two macro corners, and global routing ran over the reserve there in every
+# earlier layout. A soft blockage keeps global placement out of the opening,
+# from 60 um west of it to 40 um inside. The detailed placer takes a partial
+# blockage for a full one and then refuses the taps under it.
+set mouth_box [list [expr {$west_column - 60.0}] [expr {$lower_top - 30.0}] \
+  [expr {$west_column + 40.0}] [expr {$upper_row + 30.0}]]
+set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth_box { expr {round($value * 1000)} }]]
+$blockage setSoft
+puts [format "read band mouth: %.1f %.1f %.1f %.1f" {*}$mouth_box]
 
 # SEGMENT TABLE
 # Side by side in the southwest above the register port, R0, with commits

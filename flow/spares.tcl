@@ -17,13 +17,26 @@ set cluster_cells {
 set cluster_count 60
 set unit_minimum 200        ;# core flops a unit needs to get clusters
 
-# Routing hot spots of the base (global routing over the reserve, and the
-# notch's inner corner), x0 y0 x1 y1 in um. No cluster is centred in them.
-set keepouts {
-  {1280 880 1440 1190}
-  {2030 890 2200 1180}
-  {1750 1750 1960 1960}
+# Routing hot spots: the reorder buffer's read band at its west opening and
+# where the channel between its columns crosses it, and the notch's inner
+# corner, x0 y0 x1 y1 in um. No cluster is centred in them.
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      set box [$inst getBBox]
+      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / 1000.0} }]
+    }
+  }
+  utl::error FLW 926 "no macro $pattern"
 }
+lassign [macro_box {u_rob.u_ram\[0\]*}] band_west band_top gap_west -
+lassign [macro_box {u_rob.u_ram\[2\]*}] - - - band_bottom
+set gap_east [lindex [macro_box {u_rob.u_ram\[1\]*}] 0]
+set keepouts [list \
+  [list [expr {$band_west - 100.0}] [expr {$band_bottom - 60.0}] [expr {$band_west + 60.0}] [expr {$band_top + 50.0}]] \
+  [list [expr {$gap_west - 40.0}] [expr {$band_bottom - 60.0}] [expr {$gap_east + 40.0}] [expr {$band_top + 50.0}]] \
+  {1750 1750 1960 1960}]
+utl::info FLW 925 "spare keep-outs [join [lmap box $keepouts { format {(%.0f %.0f %.0f %.0f)} {*}$box }] {, }]"
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -130,6 +143,17 @@ proc split_part {part} {
   list [lrange $sorted 0 $half-1] [lrange $sorted $half end]
 }
 
+proc nearest_outside {entries x y keepouts} {
+  set best {}
+  foreach entry $entries {
+    lassign $entry inst fx fy
+    if {[in_keepout $fx $fy $keepouts]} continue
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $inst $fx $fy] }
+  }
+  return $best
+}
+
 set sites {}
 foreach unit $units {
   set parts [list [dict get $unit_flops $unit]]
@@ -145,14 +169,12 @@ foreach unit $units {
   set number 0
   foreach part $parts {
     lassign $part x y members
-    set best {}
-    foreach entry $members {
-      lassign $entry inst fx fy
-      if {[in_keepout $fx $fy $keepouts]} continue
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $inst $fx $fy] }
+    set best [nearest_outside $members $x $y $keepouts]
+    if {$best eq {}} {
+      utl::warn FLW 924 [format "every flop of a part of %s lies in a hot spot, the cluster goes to the unit's nearest flop outside" $unit]
+      set best [nearest_outside [dict get $unit_flops $unit] $x $y $keepouts]
     }
-    if {$best eq {}} { utl::error FLW 921 "every flop of a part of $unit lies in a hot spot" }
+    if {$best eq {}} { utl::error FLW 921 "every flop of $unit lies in a hot spot" }
     lappend sites [list [format "spare_%s_%02d" $unit $number] {*}[lrange $best 1 3]]
     incr number
   }

@@ -3,25 +3,11 @@ design = "design.json"
 
 [vars]
 layout = "build/mseq"
-start = "build/start/8d4e21d018a3459c3b8b6e3aec21ea23d0c2c105/build"
 
 [files]
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# METAL FIX
-# Release 1.3 takes the burst-count wrap fix into release 1.2's layout in
-# metal alone, by spare cells. Every cell, pin and the clock tree stay, and so
-# do via4 and met5, which carry the supply grid. mcon to met4 may change. The
-# layer item counts the li1 square of each new mcon contact as a change of
-# li1, though it lies inside the cell's own li1 pin, so li1 is left to the
-# project's mask check (make check-masks), which compares the merged li1 of
-# both GDS files and finds it unchanged.
-[frozen]
-start = "$start/mseq/final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
 
 # MODES
 [[mode]]
