@@ -24,7 +24,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(PLACE_DEF) $(PLACE_IMAGE)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
-final: $(FINAL_DB) $(FINAL_GDS)
+final: $(SIGNOFF_NETLIST) $(SIGNOFF_DEF) $(SIGNOFF_GDS) $(SIGNOFF_IMAGE)
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SRAM_LIBS) $(SRAM_LEFS)
 	$(FLOW_MAKE) do-1_synth do-floorplan

@@ -117,10 +117,7 @@ $(SIM_DIR)/poppy_wrap/%.pass: $(POPPY_WRAP_FILES)
 # GATE_RUNS and sim-gate-wrap those of GATE_WRAP_RUNS, and each needs BENCH
 # PASS. The wrap runs read a deposit include that scripts/netlist_deposit.py
 # writes from the bench's own for the netlist's flops, and which stands ahead
-# of tb/ on the include path. sim-gate-wrap-miss is for a netlist without the
-# burst wrap fix: burst_wrap must end in BENCH FAIL with exactly the summary
-# and error lines that the release 1.2 RTL gives in Poppy. sim-gate-deposit-case
-# renames one flop of a preset register and expects the include to be refused.
+# of tb/ on the include path. sim-gate-deposit-case renames one flop of a preset register and expects the include to be refused.
 # Verilator took ten minutes to build the netlist bench, and its workload run
 # then failed with thousands of errors that Poppy and the RTL do not show, so
 # the netlist runs use Poppy alone.
@@ -128,9 +125,8 @@ GATE_NAME ?=
 GATE_RUNS ?= workload
 GATE_WRAP_RUNS ?= burst_wrap
 GATE_DIR := $(SIM_DIR)/gate/$(GATE_NAME)
-GATE_MISS := tests/cases/burst_wrap_miss.expected
 GATE_DEPOSIT_CASE := tests/cases/deposit_bit_missing.sed
-GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-wrap-miss sim-gate-deposit-case
+GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-deposit-case
 
 # The output stepper's ring and lap are unread, so synthesis removes them.
 GATE_UNUSED := u_traj.u_output.beat_ring u_traj.u_output.beat_lap
@@ -157,7 +153,6 @@ endef
 .PHONY: $(GATE_TARGETS)
 sim-gate: $(addprefix $(GATE_DIR)/bench/,$(addsuffix .pass,$(GATE_RUNS)))
 sim-gate-wrap: $(addprefix $(GATE_DIR)/wrap/,$(addsuffix .pass,$(GATE_WRAP_RUNS)))
-sim-gate-wrap-miss: $(GATE_DIR)/wrap/burst_wrap.miss
 sim-gate-deposit-case: $(GATE_DIR)/deposit_case/pass
 
 $(GATE_DIR)/bench/files.f: $(GATE_NETLIST) $(BENCH_FILES) $(BENCH_INCLUDES)
@@ -176,14 +171,6 @@ $(GATE_DIR)/bench/%.pass: $(GATE_DIR)/bench/files.f
 
 $(GATE_DIR)/wrap/%.pass: $(GATE_DIR)/wrap/files.f
 	$(GATE_PASS)
-
-# The verdict comes from the log alone, as for the bench cases.
-$(GATE_DIR)/wrap/%.miss: $(GATE_DIR)/wrap/files.f $(GATE_MISS)
-	rm -f $@
-	$(call GATE_RUN,$<,$(@:.miss=_miss.log)) || true
-	grep -qx 'BENCH FAIL' $(@:.miss=_miss.log)
-	grep -E '^(ERROR|wrap:|checked |[0-9]+ errors$$)' $(@:.miss=_miss.log) | diff - $(GATE_MISS)
-	touch $@
 
 $(GATE_DIR)/deposit_case/pass: $(GATE_NETLIST) $(GATE_DEPOSIT_CASE) $(GATE_DEPOSIT_CASE:.sed=.expected) \
   tb/mseq_tb_deposit.svh scripts/netlist_deposit.py

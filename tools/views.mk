@@ -81,7 +81,7 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/mseq_$(mode).sdc): $(VIEWS_DIR)/$
 	cp $$(VIEW_WORK_$(1))/$$*/mseq_$$*.sdc $$@
 endef
 
-$(eval $(call revision_views,base,$(BASE_DB),$(SIGNOFF_GDS),$(SIGNOFF_VERILOG),constraints/mseq_func.sdc,constraints/mseq_shift.sdc))
+$(eval $(call revision_views,base,$(FINAL_DB),$(SIGNOFF_GDS),$(SIGNOFF_VERILOG),constraints/mseq_func.sdc,constraints/mseq_shift.sdc))
 $(eval $(call revision_views,revb,$(REVB_DB),$(REVB_GDS),$(REVB_NETLIST),$(REVB_FUNC_SDC),$(REVB_SHIFT_SDC)))
 
 .PHONY: views
@@ -98,7 +98,7 @@ check-view-sdc-case: $(VIEWS_DIR)/base/mseq_func.sdc tests/cases/view_sdc_no_ref
 	mkdir -p $(VIEW_CASE)
 	sed -f tests/cases/view_sdc_no_reference.sed $< > $(VIEW_CASE)/mseq_func.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  $(call view_constraints,$(BASE_DB),$(VIEWS_DIR)/base,$(VIEW_CASE)/mseq_func.sdc,$(VIEW_CASE)/read_back,$(VIEW_CASE)/read_$$corner.log,VIEW_CORNERS=$$corner) || exit 1; \
+	  $(call view_constraints,$(FINAL_DB),$(VIEWS_DIR)/base,$(VIEW_CASE)/mseq_func.sdc,$(VIEW_CASE)/read_back,$(VIEW_CASE)/read_$$corner.log,VIEW_CORNERS=$$corner) || exit 1; \
 	done
 	! python3 scripts/compare_slacks.py $(VIEWS_DIR)/base/work/func/reference $(VIEW_CASE)/read_back base-case \
 	  > $(VIEW_CASE)/compare.log
