@@ -36,6 +36,8 @@ help:
 	@echo "make check-models       each Liberty model against the block's flat timing, port by port"
 	@echo "make check-models-case  a broken model, which must fail"
 	@echo "make check-notch-pins  the notch pins in the final DEF and the LEF abstract"
+	@echo "make enable-census     every register group's load enable and its duty in the workload run"
+	@echo "make power-breakdown   sign-off's power of POWER_RUN by unit and class, with gating estimates"
 
 # LANDING CHECKS
 ci: bench-ci sim-wrap sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
@@ -116,3 +118,37 @@ CONE_IMAGE ?= runs/images/revb_cone_after.png
 cone-picture: $(REVB_DEF) scripts/cone_picture.py $(SRAM_LEFS)
 	python3 scripts/cone_picture.py $(CONE_DEF) $(REVB_REPORTS)/decompose_cone.txt $(CONE_IMAGE) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --cone-pattern 'decompose_*'
+
+# POWER BREAKDOWN
+# Sign-off's power table of a run folder summed by unit and class, the clock
+# gates and the flops behind them, and the savings that the enable census
+# points to. The cases change one input each, and the breakdown must refuse it.
+POWER_RUN ?= $(SIGNOFF_OUT)/mseq
+POWER_DIR := $(BUILD)/power
+POWER_CASE_DIR := $(POWER_DIR)/cases
+POWER_RUN_PARTS := report.json layout activity power
+
+.PHONY: power-breakdown power-breakdown-case
+power-breakdown: $(CENSUS_DIR)/enable_census.tsv scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $(POWER_RUN) --census $< --out $(POWER_DIR)
+
+power-breakdown-case: $(POWER_CASE_DIR)/power_total_off.pass $(POWER_CASE_DIR)/power_row_bad.pass
+
+$(POWER_CASE_DIR)/power_total_off.pass: tests/cases/power_total_off.sed tests/cases/power_total_off.expected \
+  scripts/power_breakdown.py
+	rm -rf $(@:.pass=) && mkdir -p $(@:.pass=)
+	for part in $(POWER_RUN_PARTS); do ln -s $(abspath $(POWER_RUN))/$$part $(@:.pass=)/; done
+	rm $(@:.pass=)/report.json
+	sed -f $< $(POWER_RUN)/report.json > $(@:.pass=)/report.json
+	! python3 scripts/power_breakdown.py $(@:.pass=) > /dev/null 2> $(@:.pass=.log)
+	grep -qF -f tests/cases/power_total_off.expected $(@:.pass=.log)
+	touch $@
+
+$(POWER_CASE_DIR)/power_row_bad.pass: tests/cases/power_row_bad.sed tests/cases/power_row_bad.expected \
+  scripts/power_breakdown.py
+	rm -rf $(@:.pass=) && mkdir -p $(@:.pass=)/power
+	for part in $(filter-out power,$(POWER_RUN_PARTS)); do ln -s $(abspath $(POWER_RUN))/$$part $(@:.pass=)/; done
+	sed -f $< $(POWER_RUN)/power/instances.tsv > $(@:.pass=)/power/instances.tsv
+	! python3 scripts/power_breakdown.py $(@:.pass=) > /dev/null 2> $(@:.pass=.log)
+	grep -qF -f tests/cases/power_row_bad.expected $(@:.pass=.log)
+	touch $@
