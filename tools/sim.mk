@@ -234,3 +234,57 @@ $(BENCH_CASE_DIR)/%.pass: $(BENCH_CASE_DIR)/%/obj/Vmseq_tb tests/cases/%.expecte
 	grep -qx 'BENCH FAIL' $(@:.pass=.log)
 	grep '^ERROR' $(@:.pass=.log) | grep -oFf tests/cases/$*.expected | sort -u | diff - <(sort -u tests/cases/$*.expected)
 	touch $@
+
+# ENABLE CENSUS
+# Yosys flattens the RTL with every load enable extracted and writes it with
+# the enable nets under their own names. The bench is built on that netlist
+# as the RTL bench is, with a probe bound into mseq that counts the core
+# clock edges of sign-off's activity window at which each enable is high.
+# The workload run must still end on BENCH PASS.
+CENSUS_DIR := $(BUILD)/census
+CENSUS_BENCH := $(CENSUS_DIR)/obj/Vmseq_tb
+CENSUS_WINDOW := +census_from_ns=15900.8 +census_to_ns=55902.8
+
+.PHONY: enable-census
+enable-census: $(CENSUS_DIR)/enable_census.tsv
+
+$(CENSUS_DIR)/flat.v: $(RTL_FILES) scripts/enable_census.ys scripts/enable_census_cells.sv
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_slang --allow-use-before-declare --top mseq -G NUM_TAGS=$(NUM_TAGS) \
+	  scripts/enable_census_cells.sv $(RTL_FILES); script scripts/enable_census.ys; stat; \
+	  write_json $(@D)/census.json; write_verilog -norename -noattr $@"
+
+$(CENSUS_DIR)/groups.tsv: $(CENSUS_DIR)/flat.v scripts/enable_census.py
+	python3 scripts/enable_census.py groups $(@D)/census.json $(@D) > $(@D)/groups.log
+
+$(CENSUS_BENCH): $(CENSUS_DIR)/groups.tsv scripts/enable_probe.sv $(BENCH_FILES) $(BENCH_INCLUDES)
+	$(call VERILATOR_BUILD,,$(CENSUS_DIR)/flat.v scripts/enable_probe.sv $(CENSUS_DIR)/enable_bind.sv) \
+	  > $(CENSUS_DIR)/build.log 2>&1
+
+$(CENSUS_DIR)/enable_counts.txt: $(CENSUS_BENCH)
+	rm -f $@
+	$(CENSUS_BENCH) +verilator+seed+1 $(RUN_workload) +period_ns=$(CORE_PERIOD_NS) $(CENSUS_WINDOW) \
+	  +census_counts=$@.part > $(@D)/workload.log 2>&1
+	@$(call SIM_VERDICT,$(@D)/workload.log)
+	mv $@.part $@
+
+$(CENSUS_DIR)/enable_census.tsv: $(CENSUS_DIR)/groups.tsv $(CENSUS_DIR)/enable_counts.txt
+	python3 scripts/enable_census.py duty $< $(CENSUS_DIR)/enable_counts.txt $@
+
+# The case runs the census bench with a window after the run's end, and the
+# duty step must refuse the counts.
+CENSUS_CASE := tests/cases/enable_census_late_window.expected
+
+.PHONY: enable-census-case
+enable-census-case: $(CENSUS_DIR)/case/pass
+
+$(CENSUS_DIR)/case/pass: $(CENSUS_BENCH) $(CENSUS_CASE)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(CENSUS_BENCH) +verilator+seed+1 $(RUN_workload) +period_ns=$(CORE_PERIOD_NS) +census_from_ns=1e9 \
+	  +census_to_ns=2e9 +census_counts=$(@D)/enable_counts.txt > $(@D)/workload.log 2>&1
+	@$(call SIM_VERDICT,$(@D)/workload.log)
+	! python3 scripts/enable_census.py duty $(CENSUS_DIR)/groups.tsv $(@D)/enable_counts.txt \
+	  $(@D)/enable_census.tsv 2> $(@D)/duty.log
+	grep -qF -f $(CENSUS_CASE) $(@D)/duty.log
+	touch $@
