@@ -113,6 +113,7 @@ module mseq
   mseq_cfg_port u_cfg_port (
     .clk              (cfg_clk),
     .rst_n            (cfg_reset_n),
+    .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
@@ -161,6 +162,7 @@ module mseq
   ) u_regs (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .handshake_reset_n (handshake_reset_n),
     .cfg_request       (cfg_request),
     .cfg_write         (cfg_write),
@@ -268,6 +270,7 @@ module mseq
   mseq_traj u_traj (
     .clk                      (core_clk),
     .rst_n                    (core_reset_n),
+    .scan_en                  (scan_en),
     .tick                     (tick),
     .read_lead                (read_lead),
     .ring_bursts              (ring_bursts),
@@ -315,6 +318,7 @@ module mseq
   mseq_sched u_sched (
     .clk                      (core_clk),
     .rst_n                    (core_reset_n),
+    .scan_en                  (scan_en),
     .write_ready              (write_ready),
     .write_ring_index         (write_ring_index),
     .staged_bursts            (staged_bursts),
@@ -383,6 +387,7 @@ module mseq
   ) u_rob (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
     .ddr_rid              (ddr_rid),
     .ddr_rdata            (ddr_rdata),
     .ddr_rresp            (ddr_rresp),

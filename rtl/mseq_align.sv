@@ -180,11 +180,13 @@ module mseq_align
   logic [2:0] order_after;
   logic       orders_empty;
   order_t     order_head;
+  order_t     first_order;
   order_t     second_order;
 
   assign orders_empty = order_write == order_read;
   assign order_head = orders[order_read[2:0]];
   assign order_after = order_write[2:0] + 3'd1;
+  assign first_order = '{request: decide_request, block: first_block, ready: query_first_ready};
   assign second_order = '{request: second_request, block: second_block, ready: query_second_ready};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,13 +196,26 @@ module mseq_align
       order_write <= order_write + 4'(push_first) + 4'(push_second);
   end
 
-  always_ff @(posedge clk) begin
-    if (push_first)
-      orders[order_write[2:0]] <= '{request: decide_request, block: first_block, ready: query_first_ready};
-    else if (push_second)
-      orders[order_write[2:0]] <= second_order;
-    if (push_first && push_second)
-      orders[order_after] <= second_order;
+  // An entry takes the first order at the write pointer, and the second order
+  // there or one entry after it.
+  for (genvar entry = 0; entry < ORDERS; entry++) begin : g_order
+    logic at_write;
+    logic order_load;
+    logic order_clk;
+
+    assign at_write = order_write[2:0] == 3'(entry);
+    assign order_load = ((push_first || push_second) && at_write)
+                        || (push_first && push_second && order_after == 3'(entry));
+
+    mseq_clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      (order_load),
+      .scan_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk)
+      orders[entry] <= (push_first && at_write) ? first_order : second_order;
   end
 
   // DELAY LINE
@@ -211,11 +226,20 @@ module mseq_align
   logic [4:0] ticks_seen;
   logic       pop;
 
-  always_ff @(posedge clk) begin
-    if (decide_valid) begin
-      line[line_write] <= '{ticket: first_ticket, second: needs_second, sample: first_sample,
-                            fraction: decide_fraction};
-      line_active[line_write] <= decide_active;
+  for (genvar entry = 0; entry < LINE_DEPTH; entry++) begin : g_line
+    logic line_clk;
+
+    mseq_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (decide_valid && line_write == 4'(entry)),
+      .scan_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line[entry] <= '{ticket: first_ticket, second: needs_second, sample: first_sample,
+                       fraction: decide_fraction};
+      line_active[entry] <= decide_active;
     end
   end
 
@@ -377,11 +401,33 @@ module mseq_align
   logic [ENTRIES-1:0]    entry_ready;
   logic [ENTRIES-1:0]    entry_match;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid && !capture_row)
-      entry_data[capture_ticket[2:0]][127:0] <= capture_data;
-    if (capture_valid && capture_row)
-      entry_data[capture_ticket[2:0]][BLOCK_BITS-1:128] <= capture_data[BLOCK_BITS-129:0];
+  // Each entry fills as two rows, with a gate for each half.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic capture_here;
+    logic low_clk;
+    logic high_clk;
+
+    assign capture_here = capture_valid && capture_ticket[2:0] == 3'(entry);
+
+    mseq_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (capture_here && !capture_row),
+      .scan_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    mseq_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (capture_here && capture_row),
+      .scan_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk)
+      entry_data[entry][127:0] <= capture_data;
+
+    always_ff @(posedge high_clk)
+      entry_data[entry][BLOCK_BITS-1:128] <= capture_data[BLOCK_BITS-129:0];
   end
 
   // The generations start at one, so no ticket of the first round finds its entry filled.

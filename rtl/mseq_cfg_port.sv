@@ -2,6 +2,7 @@
 module mseq_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -42,19 +43,41 @@ module mseq_cfg_port (
   // ACCESS REGISTERS
   // No reset, so that a cfg reset during an access leaves the address and
   // data stable while the core finishes its half.
-  always_ff @(posedge clk) begin
-    if (request_start) begin
-      cfg_write <= reg_we;
-      cfg_address <= reg_addr;
-      cfg_write_data <= reg_wdata;
-    end
+  logic access_clk;
+
+  mseq_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (request_start),
+    .scan_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    cfg_write <= reg_we;
+    cfg_address <= reg_addr;
+    cfg_write_data <= reg_wdata;
   end
 
   // READ DATA
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset holds the gate open, so that the registers also clear in a simulation
+  // whose reset is low from the start and never falls. They keep their load
+  // conditions, so the edges that pass in reset change nothing.
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = acknowledge_synced & ~reg_ack;
+
+  mseq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (acknowledge_synced && !reg_ack) begin
+    end else if (read_load) begin
       reg_rdata <= core_read_data;
     end
   end

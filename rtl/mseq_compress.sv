@@ -66,9 +66,11 @@ module mseq_compress
   logic        ring_wrap;
   logic        block_ready;
   logic        last_beat;
+  logic        burst_done;
 
   assign last_beat = (beat_in_block == 2'd2);
   assign ring_wrap = (ring_index == ring_last);
+  assign burst_done = block_ready && block_in_burst == 3'(BURST_BLOCKS - 1);
 
   // Both are ready a cycle ahead, because the index moves only once a burst
   // and the ring size is static while bursts are counted.
@@ -81,9 +83,6 @@ module mseq_compress
     if (!rst_n) begin
       beat_in_block <= '0;
       block_in_burst <= '0;
-      burst_low <= '0;
-      lap <= '0;
-      ring_index <= '0;
       block_ready <= 1'b0;
     end else begin
       block_ready <= tick & last_beat;
@@ -93,23 +92,33 @@ module mseq_compress
       if (block_ready) begin
         block_in_burst <= block_in_burst + 3'd1;
       end
-      if (block_ready && block_in_burst == 3'(BURST_BLOCKS - 1)) begin
-        burst_low <= burst_low + 5'd1;
-        ring_index <= ring_wrap ? 24'd0 : ring_index_next;
-        lap <= lap + 4'(ring_wrap);
-      end
     end
   end
 
-  // DATAPATH CLOCK GATE
-  logic datapath_clk;
+  // BURST COUNTER GATE
+  // Reset holds the gate open, so that the registers also clear in a simulation
+  // whose reset is low from the start and never falls. They keep their load
+  // conditions, so the edges that pass in reset change nothing.
+  logic burst_clk;
 
-  mseq_clock_gate u_datapath_gate (
+  mseq_clock_gate u_burst_gate (
     .clk         (clk),
-    .enable      (tick | block_ready | shift_ready),
+    .enable      (burst_done || !rst_n),
     .scan_enable (scan_en),
-    .gated_clk   (datapath_clk)
+    .gated_clk   (burst_clk)
   );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_low <= '0;
+      lap <= '0;
+      ring_index <= '0;
+    end else if (burst_done) begin
+      burst_low <= burst_low + 5'd1;
+      ring_index <= ring_wrap ? 24'd0 : ring_index_next;
+      lap <= lap + 4'(ring_wrap);
+    end
+  end
 
   // EXPONENT
   // Only magnitude bits 14 to 9 decide the exponent, because mantissas keep
@@ -130,9 +139,26 @@ module mseq_compress
 
   assign block_top = top_accumulated | beat_top;
 
-  always_ff @(posedge datapath_clk) begin
+  // GATHER GATES
+  // Each beat of a block has its own register and gate, so each loads in one
+  // cycle of three.
+  for (genvar beat = 0; beat < 3; beat++) begin : g_gather
+    logic gather_clk;
+
+    mseq_clock_gate u_gather_gate (
+      .clk         (clk),
+      .enable      (tick && beat_in_block == 2'(beat)),
+      .scan_enable (scan_en),
+      .gated_clk   (gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+      gather[beat] <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (tick) begin
-      gather[beat_in_block] <= beat_data;
       top_accumulated <= (beat_in_block == 2'd0) ? beat_top : block_top;
     end
     if (tick && last_beat) begin
@@ -159,14 +185,21 @@ module mseq_compress
 
   assign block_values = {gather[2], gather[1], gather[0]};
 
-  always_ff @(posedge datapath_clk) begin
-    if (block_ready) begin
-      for (int value = 0; value < 24; value++) begin
-        shifted[11*value +: 11] <= 11'(($signed({block_values[16*value +: 16], 1'b0})) >>> exponent);
-      end
-      check <= {lap, burst_low, block_in_burst} ^ session;
-      shift_exponent <= exponent;
+  logic shift_clk;
+
+  mseq_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (block_ready),
+    .scan_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    for (int value = 0; value < 24; value++) begin
+      shifted[11*value +: 11] <= 11'(($signed({block_values[16*value +: 16], 1'b0})) >>> exponent);
     end
+    check <= {lap, burst_low, block_in_burst} ^ session;
+    shift_exponent <= exponent;
   end
 
   // ROUND AND SATURATE
@@ -187,13 +220,29 @@ module mseq_compress
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (shift_ready) begin
-      block_data <= {check, 1'b0, shift_exponent, mantissas};
-    end
-    if (block_ready && block_in_burst == 3'd0) begin
-      block_ring_index <= ring_index;
-    end
+  logic block_clk;
+  logic first_block_clk;
+
+  mseq_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (shift_ready),
+    .scan_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  mseq_clock_gate u_first_block_gate (
+    .clk         (clk),
+    .enable      (block_ready && block_in_burst == 3'd0),
+    .scan_enable (scan_en),
+    .gated_clk   (first_block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_data <= {check, 1'b0, shift_exponent, mantissas};
+  end
+
+  always_ff @(posedge first_block_clk) begin
+    block_ring_index <= ring_index;
   end
 
   // BLOCK OUTPUT

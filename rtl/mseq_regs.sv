@@ -6,6 +6,7 @@ module mseq_regs
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         handshake_reset_n,
   input  logic         cfg_request,
   input  logic         cfg_write,
@@ -96,88 +97,162 @@ module mseq_regs
   end
 
   // A write returns the value that the register held before it
-  always_ff @(posedge clk) begin
-    if (access) begin
-      core_read_data <= read_value;
-    end
+  logic read_clk;
+
+  mseq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .scan_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    core_read_data <= read_value;
   end
 
   // CONTROL REGISTERS
   logic address_ctrl;
   logic address_status;
   logic address_seg_cmd;
+  logic write_ctrl;
+  logic write_ring_base;
+  logic write_ring_bursts;
+  logic write_read_lead;
+  logic write_write_priority;
+  logic write_bank_busy;
+  logic write_session;
+  logic write_seg_index;
+  logic setting_write;
 
   assign address_ctrl = (cfg_address == ADDR_CTRL);
   assign address_status = (cfg_address == ADDR_STATUS);
   assign address_seg_cmd = (cfg_address == ADDR_SEG_CMD);
 
+  // Ring size and lead are fixed once the timeline has started
+  assign write_ctrl = write_strobe && address_ctrl;
+  assign write_ring_base = write_strobe && cfg_address == ADDR_RING_BASE;
+  assign write_ring_bursts = write_strobe && cfg_address == ADDR_RING_BURSTS && !timeline_started;
+  assign write_read_lead = write_strobe && cfg_address == ADDR_READ_LEAD && !timeline_started;
+  assign write_write_priority = write_strobe && cfg_address == ADDR_WRITE_PRIORITY;
+  assign write_bank_busy = write_strobe && cfg_address == ADDR_BANK_BUSY;
+  assign write_session = write_strobe && cfg_address == ADDR_SESSION;
+  assign write_seg_index = write_strobe && cfg_address == ADDR_SEG_INDEX;
+  assign setting_write = write_ctrl || write_read_lead || write_write_priority || write_bank_busy
+                         || write_session || write_seg_index;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_capture <= 1'b0;
-      ctrl_output <= 1'b0;
-      ring_base <= '0;
-      ring_bursts <= RING_BURSTS_RESET;
-      read_lead <= read_lead_default(NUM_TAGS);
-      write_priority <= WRITE_PRIORITY_RESET;
-      bank_busy <= BANK_BUSY_RESET;
-      session <= '0;
-      seg_index <= '0;
       seg_commit <= 1'b0;
       seg_readback <= 1'b0;
     end else begin
-      if (write_strobe && address_ctrl) begin
-        ctrl_capture <= cfg_write_data[CTRL_CAPTURE];
-        ctrl_output <= cfg_write_data[CTRL_OUTPUT];
-      end
-      if (write_strobe && cfg_address == ADDR_RING_BASE) begin
-        ring_base <= cfg_write_data[31:8];
-      end
-      // Ring size and lead are fixed once the timeline has started
-      if (write_strobe && cfg_address == ADDR_RING_BURSTS && !timeline_started) begin
-        ring_bursts <= cfg_write_data[23:0];
-      end
-      // A lead under two beats is taken as two, because the segment record
-      // needs two ticks to pass from the issue side to the output side.
-      if (write_strobe && cfg_address == ADDR_READ_LEAD && !timeline_started) begin
-        read_lead <= cfg_write_data[11:1] == 11'd0 ? 12'd2 : cfg_write_data[11:0];
-      end
-      if (write_strobe && cfg_address == ADDR_WRITE_PRIORITY) begin
-        write_priority <= cfg_write_data[5:0];
-      end
-      if (write_strobe && cfg_address == ADDR_BANK_BUSY) begin
-        bank_busy <= cfg_write_data[5:0];
-      end
-      if (write_strobe && cfg_address == ADDR_SESSION) begin
-        session <= cfg_write_data[11:0];
-      end
-      if (write_strobe && cfg_address == ADDR_SEG_INDEX) begin
-        seg_index <= cfg_write_data[6:0];
-      end
       seg_commit <= write_strobe & address_seg_cmd & cfg_write_data[SEG_CMD_COMMIT];
       seg_readback <= write_strobe & address_seg_cmd & cfg_write_data[SEG_CMD_READBACK] & ~cfg_write_data[SEG_CMD_COMMIT];
     end
   end
 
-  // SEGMENT HOLDING REGISTER
-  // A firmware write in the same cycle as a read-back keeps its own word
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CONFIGURATION GATES
+  // The ring registers have a gate each, and the smaller settings share one.
+  // Reset holds the gate open, so that the registers also clear in a simulation
+  // whose reset is low from the start and never falls. They keep their load
+  // conditions, so the edges that pass in reset change nothing.
+  logic ring_base_clk;
+  logic ring_bursts_clk;
+  logic setting_clk;
+
+  mseq_clock_gate u_ring_base_gate (
+    .clk         (clk),
+    .enable      (write_ring_base || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (ring_base_clk)
+  );
+
+  mseq_clock_gate u_ring_bursts_gate (
+    .clk         (clk),
+    .enable      (write_ring_bursts || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (ring_bursts_clk)
+  );
+
+  mseq_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (setting_write || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge ring_base_clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_words <= '0;
+      ring_base <= '0;
+    end else if (write_ring_base) begin
+      ring_base <= cfg_write_data[31:8];
+    end
+  end
+
+  always_ff @(posedge ring_bursts_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_bursts <= RING_BURSTS_RESET;
+    end else if (write_ring_bursts) begin
+      ring_bursts <= cfg_write_data[23:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_capture <= 1'b0;
+      ctrl_output <= 1'b0;
+      read_lead <= read_lead_default(NUM_TAGS);
+      write_priority <= WRITE_PRIORITY_RESET;
+      bank_busy <= BANK_BUSY_RESET;
+      session <= '0;
+      seg_index <= '0;
     end else begin
-      if (readback_valid) begin
-        seg_words <= readback_words;
+      if (write_ctrl) begin
+        ctrl_capture <= cfg_write_data[CTRL_CAPTURE];
+        ctrl_output <= cfg_write_data[CTRL_OUTPUT];
       end
-      if (write_strobe && cfg_address == ADDR_SEG_WORD0) begin
-        seg_words[31:0] <= cfg_write_data;
+      // A lead under two beats is taken as two, because the segment record
+      // needs two ticks to pass from the issue side to the output side.
+      if (write_read_lead) begin
+        read_lead <= cfg_write_data[11:1] == 11'd0 ? 12'd2 : cfg_write_data[11:0];
       end
-      if (write_strobe && cfg_address == ADDR_SEG_WORD1) begin
-        seg_words[63:32] <= cfg_write_data;
+      if (write_write_priority) begin
+        write_priority <= cfg_write_data[5:0];
       end
-      if (write_strobe && cfg_address == ADDR_SEG_WORD2) begin
-        seg_words[95:64] <= cfg_write_data;
+      if (write_bank_busy) begin
+        bank_busy <= cfg_write_data[5:0];
       end
-      if (write_strobe && cfg_address == ADDR_SEG_WORD3) begin
-        seg_words[127:96] <= cfg_write_data;
+      if (write_session) begin
+        session <= cfg_write_data[11:0];
+      end
+      if (write_seg_index) begin
+        seg_index <= cfg_write_data[6:0];
+      end
+    end
+  end
+
+  // SEGMENT HOLDING REGISTER
+  // Each word has its own gate, which reset holds open as above. A firmware
+  // write in the same cycle as a read-back keeps its own word.
+  for (genvar word = 0; word < 4; word++) begin : g_seg_word
+    logic word_write;
+    logic word_clk;
+
+    assign word_write = write_strobe && cfg_address == ADDR_SEG_WORD0 + 8'(word);
+
+    mseq_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (readback_valid || word_write || !rst_n),
+      .scan_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        seg_words[32*word +: 32] <= '0;
+      end else if (word_write) begin
+        seg_words[32*word +: 32] <= cfg_write_data;
+      end else if (readback_valid) begin
+        seg_words[32*word +: 32] <= readback_words[32*word +: 32];
       end
     end
   end

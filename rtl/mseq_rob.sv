@@ -6,6 +6,7 @@ module mseq_rob
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // R CHANNEL
   input  logic [4:0]   ddr_rid,
@@ -91,16 +92,26 @@ module mseq_rob
 
   assign tag_closing = ddr_rvalid && ddr_rready && ddr_rlast && rid_busy;
 
+  // BEAT GATE
+  // RVALID alone enables this gate. No other gate takes its enable from the R
+  // channel or the tag release, because revision B decomposes that cone
+  // register by register.
   logic beat_known;
+  logic beat_clk;
 
-  always_ff @(posedge clk) begin
-    if (ddr_rvalid) begin
-      beat_id <= ddr_rid;
-      beat_known <= rid_busy;
-      beat_data <= ddr_rdata;
-      beat_resp <= ddr_rresp;
-      beat_last <= ddr_rlast;
-    end
+  mseq_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (ddr_rvalid),
+    .scan_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_id <= ddr_rid;
+    beat_known <= rid_busy;
+    beat_data <= ddr_rdata;
+    beat_resp <= ddr_rresp;
+    beat_last <= ddr_rlast;
   end
 
   // TAG LOOKUP
@@ -315,13 +326,21 @@ module mseq_rob
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      if (ar_issue && ar_request[4:0] == 5'(slot)) begin
-        slot_number[slot] <= ar_request;
-        slot_lap[slot] <= ar_lap;
-        slot_burst[slot] <= ar_burst;
-      end
+  // SLOT GATES
+  for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
+    logic slot_clk;
+
+    mseq_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (ar_issue && ar_request[4:0] == 5'(slot)),
+      .scan_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_number[slot] <= ar_request;
+      slot_lap[slot] <= ar_lap;
+      slot_burst[slot] <= ar_burst;
     end
   end
 
@@ -352,6 +371,7 @@ module mseq_rob
   logic         write_enable;
   logic [8:0]   write_address;
   logic [127:0] write_data;
+  logic         write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -360,11 +380,16 @@ module mseq_rob
       write_enable <= beat_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_write) begin
-      write_address <= {beat_slot, beat_count[3:0]};
-      write_data <= beat_data;
-    end
+  mseq_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (beat_write),
+    .scan_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= {beat_slot, beat_count[3:0]};
+    write_data <= beat_data;
   end
 
   // STATUS
@@ -381,6 +406,7 @@ module mseq_rob
   // MACROS
   mseq_sram_512x32 u_ram [3:0] (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable     (write_enable),
     .port0_write      (1'b1),
     .port0_address    (write_address),

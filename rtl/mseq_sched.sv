@@ -4,6 +4,7 @@ module mseq_sched
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_ready,
   input  logic [23:0] write_ring_index,
   input  logic [5:0]  staged_bursts,
@@ -147,10 +148,25 @@ module mseq_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= incoming;
+  // QUEUE GATES
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic entry_clk;
+
+    mseq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write == 5'(entry)),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= incoming;
     end
+  end
+
+  // The head loads in every cycle in which it is empty, so it stays on the
+  // core clock.
+  always_ff @(posedge clk) begin
     if (head_load) begin
       head <= candidate;
     end
@@ -254,12 +270,31 @@ module mseq_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ddr_awvalid <= 1'b0;
-      ddr_awaddr[31:8] <= '0;
     end else if (write_issue) begin
       ddr_awvalid <= 1'b1;
-      ddr_awaddr[31:8] <= write_address;
     end else if (ddr_awready) begin
       ddr_awvalid <= 1'b0;
+    end
+  end
+
+  // AW ADDRESS GATE
+  // Reset holds the gate open, so that the registers also clear in a simulation
+  // whose reset is low from the start and never falls. They keep their load
+  // conditions, so the edges that pass in reset change nothing.
+  logic aw_clk;
+
+  mseq_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (write_issue || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ddr_awaddr[31:8] <= '0;
+    end else if (write_issue) begin
+      ddr_awaddr[31:8] <= write_address;
     end
   end
 
@@ -278,13 +313,9 @@ module mseq_sched
       ar_loaded <= 1'b0;
       ddr_arvalid <= 1'b0;
       ddr_arid <= '0;
-      ddr_araddr[31:8] <= '0;
-      ar_slot <= '0;
     end else begin
       if (read_issue) begin
         ar_loaded <= 1'b1;
-        ddr_araddr[31:8] <= read_address;
-        ar_slot <= head.number[4:0];
       end else if (ddr_arvalid && ddr_arready) begin
         ar_loaded <= 1'b0;
       end
@@ -294,6 +325,28 @@ module mseq_sched
       end else if (ddr_arready) begin
         ddr_arvalid <= 1'b0;
       end
+    end
+  end
+
+  // AR ADDRESS GATE
+  // ARID loads with tag_take, which the R channel reaches, so it stays on the
+  // core clock with ARVALID.
+  logic ar_clk;
+
+  mseq_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (read_issue || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ddr_araddr[31:8] <= '0;
+      ar_slot <= '0;
+    end else if (read_issue) begin
+      ddr_araddr[31:8] <= read_address;
+      ar_slot <= head.number[4:0];
     end
   end
 

@@ -2,6 +2,7 @@
 module mseq_stepper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [23:0] ring_bursts,
   input  logic        counts_high,
   input  logic        beat_load,
@@ -36,32 +37,55 @@ module mseq_stepper (
   logic [4:0]  beat_phase;   // t mod 24
   logic [23:0] beat_ring;
   logic [3:0]  beat_lap;
-  logic [23:0] beat_ring_next;
+  logic        burst_step;
+  logic        burst_clk;
 
-  assign beat_ring_next = beat_ring + 24'd1;
+  assign burst_step = tick ? beat_phase == 5'd23 : beat_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_burst <= '0;
       beat_phase <= '0;
+    end else if (tick) begin
+      beat_phase <= (beat_phase == 5'd23) ? 5'd0 : beat_phase + 5'd1;
+    end else if (beat_load) begin
+      beat_phase <= beat_load_phase;
+    end
+  end
+
+  // BURST GATE
+  // The burst, ring and lap move once in 24 ticks, or load while the timeline
+  // waits. Reset holds the gate open, so that the registers also clear in a
+  // simulation whose reset is low from the start and never falls. They keep
+  // their load conditions, so the edges that pass in reset change nothing.
+  mseq_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_step || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  // The bench presets these counters and timeline_started on a falling edge
+  // while this gate is open. Verilator then lets one more pulse through the
+  // gate, which the load conditions turn into a hold, and a continuous
+  // assignment that only gated processes read keeps its value from before the
+  // preset. The next ring index is therefore formed inside the process.
+  always_ff @(posedge burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_burst <= '0;
       beat_ring <= '0;
       beat_lap <= '0;
     end else if (tick) begin
       if (beat_phase == 5'd23) begin
-        beat_phase <= '0;
         beat_burst <= beat_burst + 48'd1;
-        if (beat_ring_next == ring_bursts) begin
+        if (beat_ring + 24'd1 == ring_bursts) begin
           beat_ring <= '0;
           beat_lap <= beat_lap + 4'd1;
         end else begin
-          beat_ring <= beat_ring_next;
+          beat_ring <= beat_ring + 24'd1;
         end
-      end else begin
-        beat_phase <= beat_phase + 5'd1;
       end
     end else if (beat_load) begin
       beat_burst <= 48'(beat_load_burst);
-      beat_phase <= beat_load_phase;
       beat_ring <= 24'(beat_load_ring);
       beat_lap <= 4'(beat_load_lap);
     end
@@ -75,12 +99,18 @@ module mseq_stepper (
   logic [32:0] fraction_sum;
   logic        sample_up;
   logic        sample_down;
+  logic        segment_load;
+  logic        sample_step;
+  logic        segment_clk;
+  logic        step_clk;
 
   // Bit 32 of the sum marks a fraction that passed a whole sample, upward for a
   // positive rate and downward for a negative one.
   assign fraction_sum = {1'b0, delay_fraction} + {{5{delay_rate[27]}}, delay_rate};
   assign sample_up = fraction_sum[32] && !delay_rate[27];
   assign sample_down = fraction_sum[32] && delay_rate[27];
+  assign segment_load = tick && apply;
+  assign sample_step = tick && running && (sample_up || sample_down);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,27 +121,49 @@ module mseq_stepper (
   end
 
   always_ff @(posedge clk) begin
-    if (tick && apply) begin
+    if (segment_load) begin
       delay_fraction <= segment_fraction;
-      delay_offset <= segment_offset;
-      delay_bursts <= segment_bursts;
-      delay_rate <= segment_rate;
     end else if (tick && running) begin
       delay_fraction <= fraction_sum[31:0];
-      if (sample_up) begin
-        if (delay_offset == 7'd95) begin
-          delay_offset <= '0;
-          delay_bursts <= delay_bursts + 24'd1;
-        end else begin
-          delay_offset <= delay_offset + 7'd1;
-        end
-      end else if (sample_down) begin
-        if (delay_offset == 7'd0) begin
-          delay_offset <= 7'd95;
-          delay_bursts <= delay_bursts - 24'd1;
-        end else begin
-          delay_offset <= delay_offset - 7'd1;
-        end
+    end
+  end
+
+  // DELAY GATES
+  mseq_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (segment_load),
+    .scan_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  mseq_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (segment_load || sample_step),
+    .scan_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    delay_rate <= segment_rate;
+  end
+
+  always_ff @(posedge step_clk) begin
+    if (segment_load) begin
+      delay_offset <= segment_offset;
+      delay_bursts <= segment_bursts;
+    end else if (sample_up) begin
+      if (delay_offset == 7'd95) begin
+        delay_offset <= '0;
+        delay_bursts <= delay_bursts + 24'd1;
+      end else begin
+        delay_offset <= delay_offset + 7'd1;
+      end
+    end else begin
+      if (delay_offset == 7'd0) begin
+        delay_offset <= 7'd95;
+        delay_bursts <= delay_bursts - 24'd1;
+      end else begin
+        delay_offset <= delay_offset - 7'd1;
       end
     end
   end
@@ -224,7 +276,6 @@ module mseq_stepper (
   logic [47:0] last_burst;
   logic        last_zero;
   logic [15:0] request_count;   // number of the next request
-  logic [15:0] count_plus;
   logic [15:0] count_minus;
   logic [47:0] next_burst;
   logic [23:0] next_ring_count;
@@ -240,7 +291,6 @@ module mseq_stepper (
   logic [23:0] pending_ring;
   logic [3:0]  pending_lap;
 
-  assign count_plus = request_count + 16'd1;
   assign count_minus = request_count - 16'd1;
   assign next_burst = stage3_burst + 48'd1;
   assign next_ring_count = stage3_ring + 24'd1;
@@ -258,23 +308,29 @@ module mseq_stepper (
   assign beat_number = request_first ? request_count : count_minus;
   assign beat_active = stage3_running && !stage3_negative;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // NUMBERING GATE
+  // Reset holds the gate open, as for the beat counters. The bench presets the
+  // count, so the next count is formed inside the process.
+  logic count_clk;
+
+  mseq_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (request_first || request_second || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
       request_count <= '0;
-    end else begin
-      if (request_first || request_second) begin
-        last_valid <= 1'b1;
-      end
-      if (request_first && request_second) begin
-        request_count <= request_count + 16'd2;
-      end else if (request_first || request_second) begin
-        request_count <= count_plus;
-      end
+    end else if (request_first || request_second) begin
+      last_valid <= 1'b1;
+      request_count <= request_count + ((request_first && request_second) ? 16'd2 : 16'd1);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (request_second) begin
       last_burst <= next_burst;
       last_zero <= stage3_minus_one;
@@ -298,6 +354,20 @@ module mseq_stepper (
   end
 
   always_ff @(posedge clk) begin
+    pending_ring <= next_ring;
+    pending_lap <= next_lap;
+  end
+
+  logic request_clk;
+
+  mseq_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_first || request_second || pending_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (request_first) begin
       request_number <= request_count;
       request_burst <= stage3_burst;
@@ -308,14 +378,12 @@ module mseq_stepper (
       request_burst <= next_burst;
       request_ring_index <= next_ring;
       request_lap <= next_lap;
-    end else if (pending_valid) begin
+    end else begin
       request_number <= count_minus;
       request_burst <= last_burst;
       request_ring_index <= pending_ring;
       request_lap <= pending_lap;
     end
-    pending_ring <= next_ring;
-    pending_lap <= next_lap;
   end
 
   // DESCRIPTOR

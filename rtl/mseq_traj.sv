@@ -2,6 +2,7 @@
 module mseq_traj (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          tick,
   input  logic [11:0]   read_lead,
   input  logic [23:0]   ring_bursts,
@@ -122,6 +123,7 @@ module mseq_traj (
 
   mseq_sram_256x32 u_table [1:0] (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable     (port0_enable),
     .port0_write      (port0_write),
     .port0_address    (port0_address),
@@ -213,9 +215,19 @@ module mseq_traj (
     end else if (port0_second) begin
       port0_address[0] <= 1'b1;
     end
-    if (readback_step[2]) begin
-      readback_first <= port0_capture;
-    end
+  end
+
+  logic readback_clk;
+
+  mseq_clock_gate u_readback_gate (
+    .clk         (clk),
+    .enable      (readback_step[2]),
+    .scan_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    readback_first <= port0_capture;
   end
 
   assign readback_valid = readback_step[3];
@@ -260,15 +272,35 @@ module mseq_traj (
     end else if (fetch_step == 3'd1) begin
       port1_address[0] <= 1'b1;
     end
-    if (fetch_step == 3'd3) begin
-      prefetch_start <= port1_capture[31:0];
-      prefetch_fraction <= port1_capture[63:32];
-    end
-    if (fetch_step == 3'd4) begin
-      prefetch_offset <= port1_capture[6:0];
-      prefetch_bursts <= port1_capture[31:8];
-      prefetch_rate <= port1_capture[59:32];
-    end
+  end
+
+  // PREFETCH GATES
+  logic prefetch_first_clk;
+  logic prefetch_second_clk;
+
+  mseq_clock_gate u_prefetch_first_gate (
+    .clk         (clk),
+    .enable      (fetch_step == 3'd3),
+    .scan_enable (scan_en),
+    .gated_clk   (prefetch_first_clk)
+  );
+
+  mseq_clock_gate u_prefetch_second_gate (
+    .clk         (clk),
+    .enable      (fetch_step == 3'd4),
+    .scan_enable (scan_en),
+    .gated_clk   (prefetch_second_clk)
+  );
+
+  always_ff @(posedge prefetch_first_clk) begin
+    prefetch_start <= port1_capture[31:0];
+    prefetch_fraction <= port1_capture[63:32];
+  end
+
+  always_ff @(posedge prefetch_second_clk) begin
+    prefetch_offset <= port1_capture[6:0];
+    prefetch_bursts <= port1_capture[31:8];
+    prefetch_rate <= port1_capture[59:32];
   end
 
   // ISSUE BEAT
@@ -378,9 +410,18 @@ module mseq_traj (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_apply) begin
-      fifo[fifo_write] <= '{
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic entry_clk;
+
+    mseq_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (issue_apply && fifo_write == 3'(entry)),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo[entry] <= '{
         beat: issue_beat[15:0],
         fraction: prefetch_fraction,
         offset: prefetch_offset,
@@ -436,6 +477,7 @@ module mseq_traj (
   mseq_stepper u_issue (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .ring_bursts        (ring_bursts),
     .counts_high        (counts_high),
     .beat_load          (!timeline_started),
@@ -478,6 +520,7 @@ module mseq_traj (
   mseq_stepper u_output (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .ring_bursts        (ring_bursts),
     .counts_high        (counts_high),
     .beat_load          (1'b0),

@@ -44,60 +44,116 @@ module mseq_wstage
   logic        drain_done;
   logic [47:0] bursts_started;
   logic [47:0] drop_start;
+  logic        burst_admit;
+  logic        drop_first;
+  logic        completed_load;
 
   assign burst_start = block_valid & block_first;
   assign admit = ~draining & ((slots_used != 6'(STAGING_BURSTS)) | slot_release);
   assign block_index = block_first ? 3'd0 : block_count;
   assign drain_done = draining & (write_completed == drop_start) & ~burst_start;
+  assign burst_admit = burst_start & admit;
+  assign drop_first = burst_start & ~admit & ~draining;
+  assign completed_load = drain_done | b_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      burst_kept <= 1'b0;
       block_count <= '0;
-      allocate_slot <= '0;
-      burst_slot <= '0;
       slots_used <= '0;
-      bursts_started <= '0;
       staging_drop <= 1'b0;
     end else begin
       staging_drop <= burst_start & ~admit;
-      if (burst_start) begin
-        bursts_started <= bursts_started + 48'd1;
-      end
       if (block_valid) begin
         block_count <= block_index + 3'd1;
       end
-      if (burst_start) begin
-        burst_kept <= admit;
-      end
-      if (burst_start && admit) begin
-        burst_slot <= allocate_slot;
-        allocate_slot <= allocate_slot + 5'd1;
-      end
-      slots_used <= slots_used + 6'(burst_start & admit) - 6'(slot_release);
+      slots_used <= slots_used + 6'(burst_admit) - 6'(slot_release);
+    end
+  end
+
+  // BURST START GATES
+  // Reset holds the gate open, so that the registers also clear in a simulation
+  // whose reset is low from the start and never falls. They keep their load
+  // conditions, so the edges that pass in reset change nothing.
+  logic start_clk;
+  logic admit_clk;
+
+  mseq_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (burst_start || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  mseq_clock_gate u_admit_gate (
+    .clk         (clk),
+    .enable      (burst_admit || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (admit_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_kept <= 1'b0;
+      bursts_started <= '0;
+    end else if (burst_start) begin
+      bursts_started <= bursts_started + 48'd1;
+      burst_kept <= admit;
+    end
+  end
+
+  always_ff @(posedge admit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocate_slot <= '0;
+      burst_slot <= '0;
+    end else if (burst_admit) begin
+      burst_slot <= allocate_slot;
+      allocate_slot <= allocate_slot + 5'd1;
     end
   end
 
   // COMPLETION POINTER
+  logic drop_clk;
+  logic completed_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining <= 1'b0;
+    end else if (drain_done) begin
+      draining <= 1'b0;
+    end else if (burst_start && !admit) begin
+      draining <= 1'b1;
+    end
+  end
+
+  mseq_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_first || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
       drop_start <= '0;
+    end else if (drop_first) begin
+      drop_start <= bursts_started;
+    end
+  end
+
+  mseq_clock_gate u_completed_gate (
+    .clk         (clk),
+    .enable      (completed_load || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (completed_clk)
+  );
+
+  always_ff @(posedge completed_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_completed <= '0;
-    end else begin
-      if (drain_done) begin
-        draining <= 1'b0;
-      end else if (burst_start && !admit) begin
-        draining <= 1'b1;
-      end
-      if (burst_start && !admit && !draining) begin
-        drop_start <= bursts_started;
-      end
-      if (drain_done) begin
-        write_completed <= bursts_started;
-      end else if (b_done) begin
-        write_completed <= write_completed + 48'd1;
-      end
+    end else if (drain_done) begin
+      write_completed <= bursts_started;
+    end else if (b_done) begin
+      write_completed <= write_completed + 48'd1;
     end
   end
 
@@ -146,34 +202,52 @@ module mseq_wstage
   logic [23:0] fill_ring_index;
   logic [23:0] head_ring_index_next;
   logic [23:0] ring_last;
+  logic        head_refill;
+  logic        head_clk;
 
   assign burst_full = write_high & (write_row[3:1] == 3'(BURST_BLOCKS - 1));
   assign staged_after_issue = staged_bursts - 6'(aw_issue);
   assign staged_next = staged_after_issue + 6'(burst_full);
   assign head_ring_index_next = (write_ring_index == ring_last) ? 24'd0 : write_ring_index + 24'd1;
+  assign head_refill = burst_full & (staged_after_issue == 6'd0);
 
   always_ff @(posedge clk) begin
     ring_last <= ring_bursts - 24'd1;
-    if (burst_start && admit) begin
+  end
+
+  always_ff @(posedge admit_clk) begin
+    if (burst_admit) begin
       fill_ring_index <= block_ring_index;
     end
   end
 
-  // Kept bursts are consecutive while staging holds any, so the head index
-  // steps by one and reloads only when staging was empty.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_bursts <= '0;
       write_ready <= 1'b0;
-      write_ring_index <= '0;
     end else begin
       staged_bursts <= staged_next;
       write_ready <= burst_full | (staged_bursts > 6'd1) | ((staged_bursts == 6'd1) & ~aw_issue);
-      if (burst_full && staged_after_issue == 6'd0) begin
-        write_ring_index <= fill_ring_index;
-      end else if (aw_issue) begin
-        write_ring_index <= head_ring_index_next;
-      end
+    end
+  end
+
+  // HEAD INDEX GATE
+  // Kept bursts are consecutive while staging holds any, so the head index
+  // steps by one and reloads only when staging was empty.
+  mseq_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_refill || aw_issue || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ring_index <= '0;
+    end else if (head_refill) begin
+      write_ring_index <= fill_ring_index;
+    end else if (aw_issue) begin
+      write_ring_index <= head_ring_index_next;
     end
   end
 
@@ -184,6 +258,7 @@ module mseq_wstage
 
   mseq_sram_512x32 u_ram [3:0] (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable     (write_enable),
     .port0_write      (1'b1),
     .port0_address    (write_row),
@@ -298,11 +373,23 @@ module mseq_wstage
   // only when the beat was not taken straight to W. The read credit keeps the
   // buffer from being full while a beat is captured, and ddr_wready reaches
   // only the pointers and the W register.
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      skid_data[skid_write] <= capture_data;
-      skid_last[skid_write] <= capture_last;
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
+    logic skid_clk;
+
+    mseq_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (capture_valid && skid_write == 2'(entry)),
+      .scan_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data[entry] <= capture_data;
+      skid_last[entry] <= capture_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (output_load) begin
       ddr_wdata <= skid_empty ? capture_data : skid_head_data;
     end
