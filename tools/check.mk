@@ -44,8 +44,8 @@ constants: {scan_en: 0, test_mode: 0}
 # The two clocks are asynchronous, and sign-off checks the crossings.
 control_rule: off
 
-# Synthesis gates register banks that have an enable, and its hints ask for
-# the gates to be read as enables.
+# The RTL gates register banks through mseq_clock_gate, and the gates are read
+# as enables of their registers.
 clock_gates: as_enables
 
 threads: 4

@@ -287,4 +287,34 @@ $(CENSUS_DIR)/case/pass: $(CENSUS_BENCH) $(CENSUS_CASE)
 	! python3 scripts/enable_census.py duty $(CENSUS_DIR)/groups.tsv $(@D)/enable_counts.txt \
 	  $(@D)/enable_census.tsv 2> $(@D)/duty.log
 	grep -qF -f $(CENSUS_CASE) $(@D)/duty.log
+
+# GATE DUTY
+# The workload run in Verilator with a probe bound into every clock gate, which
+# counts the core or register clock edges that the gate passes in the bench's
+# throughput window. The table takes the flops and macro clock pins behind each
+# gate from the synthesized netlist. sim-gate-duty-case drops one gate's count
+# from the log and expects the table to be refused.
+GATE_DUTY_DIR := $(SIM_DIR)/gate_duty
+GATE_DUTY_BENCH := $(GATE_DUTY_DIR)/obj/Vmseq_tb
+GATE_DUTY_PROBE := scripts/mseq_gate_probe.sv
+
+.PHONY: sim-gate-duty sim-gate-duty-case
+sim-gate-duty: $(SIM_DIR)/gate_duty.tsv
+sim-gate-duty-case: $(GATE_DUTY_DIR)/case.pass
+
+$(GATE_DUTY_BENCH): $(RTL_FILES) $(GATE_DUTY_PROBE) $(BENCH_FILES) $(BENCH_INCLUDES)
+	mkdir -p $(GATE_DUTY_DIR)
+	$(call VERILATOR_BUILD,,$(RTL_FILES) $(GATE_DUTY_PROBE)) > $(GATE_DUTY_DIR)/build.log 2>&1
+
+$(SIM_DIR)/gate_duty.tsv: $(GATE_DUTY_BENCH) $(SYNTH_NETLIST) scripts/gate_duty.py
+	$(GATE_DUTY_BENCH) +verilator+seed+1 $(RUN_workload) +period_ns=$(CORE_PERIOD_NS) > $(GATE_DUTY_DIR)/workload.log 2>&1
+	@$(call SIM_VERDICT,$(GATE_DUTY_DIR)/workload.log)
+	python3 scripts/gate_duty.py $(GATE_DUTY_DIR)/workload.log $(SYNTH_NETLIST) $@
+
+$(GATE_DUTY_DIR)/case.pass: $(SIM_DIR)/gate_duty.tsv
+	rm -f $@
+	sed '0,/^GATE /{/^GATE /d}' $(GATE_DUTY_DIR)/workload.log > $(GATE_DUTY_DIR)/case.log
+	! python3 scripts/gate_duty.py $(GATE_DUTY_DIR)/case.log $(SYNTH_NETLIST) $(GATE_DUTY_DIR)/case.tsv \
+	  2> $(GATE_DUTY_DIR)/case.err
+	grep -c '^ERROR .*: no count in the log$$' $(GATE_DUTY_DIR)/case.err | grep -qx 1
 	touch $@

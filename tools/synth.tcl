@@ -26,9 +26,8 @@ set_register_policy keep
 set_design_rules -same_polarity
 
 # CLOCK GATES
-# Data register banks with a shared enable of eight bits or more get a gate.
-# The scan swap ties the test enable of every gate to scan_en.
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 -min_bits 8
+# Every gate is an instance of mseq_clock_gate in the RTL, so none is inferred.
+set_clock_gating -off
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
