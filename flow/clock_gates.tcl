@@ -1,10 +1,12 @@
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_loads 16           ;# flops behind one gate
-set gate_span 80000         ;# half perimeter of their box, database units
+set gate_span 250000        ;# half perimeter of their box, database units
 
+# The place of a clock pin: a flop's centre, or the pin itself on an SRAM,
+# whose centre lies far from its clock pins.
 proc centre {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -27,13 +29,14 @@ proc split_loads {iterms limit span} {
 # CLOCK GATE COPIES
 # The clock pin of a gate is a sink of the tree too, and it sees the clock one
 # gate delay before the flops behind it. The tree builder balances that lead.
-# Every gate is copied until each copy drives at most 16 nearby flops with no
-# buffer between. A copy's clock pin costs about as much power in each cycle
-# as two flops' clock pins, so at four flops a copy a gate saved nothing once
-# its enable was high half the time. At 16 flops an sdlclkp_4 leads its flops
-# by about 0.45 ns at ss, and the window came out at 0.28 ns. The copies share
-# the enable and scan_en, and the tree builder must neither buffer below them
-# nor size them down, so they are marked do-not-touch.
+# Every gate is copied until each copy drives at most 16 flops within 250 um
+# with no buffer between. A copy's clock pin costs about as much power in each
+# cycle as two flops' clock pins, and the flops of one register group lie
+# spread along their readers: at 40 um a 92-bit queue entry took 45 copies.
+# An sdlclkp_4 copy then leads its flops by about 0.47 ns at ss, and the
+# window stays under 0.4 ns. The copies share the enable and scan_en, and the
+# tree builder must neither buffer below them nor size them down, so they are
+# marked do-not-touch.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} { lappend gates $inst }

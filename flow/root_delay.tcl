@@ -80,10 +80,20 @@ proc best_size {inst} {
 
 global_route -start_incremental
 set last [lindex [root_buffers] end]
-set original [[$last getMaster] getName]
-lassign [best_size $last] cell error
 set changed {}
-if {$error > 0.04 && $::routed_mean < $::root_target} {
+if {$last eq ""} {
+  # The tree came out at or over the target on estimates, so the clock
+  # tree step added no root buffer, and none is added here.
+  set cell ""
+  set original ""
+  set error [expr {abs($::routed_mean - $::root_target)}]
+} else {
+  set original [[$last getMaster] getName]
+  lassign [best_size $last] cell error
+}
+if {$last eq ""} {
+  utl::info FLW 931 [format "core_clk root: no root buffer, %.3f ns from the target" $error]
+} elseif {$error > 0.04 && $::routed_mean < $::root_target} {
   replace_cell [$last getName] $original
   set added [[ord::get_db_block] findInst [get_full_name [add_root_buffer clkbuf_8]]]
   lassign [best_size $added] cell error
