@@ -117,16 +117,15 @@ $(SIM_DIR)/poppy_wrap/%.pass: $(POPPY_WRAP_FILES)
 # GATE_RUNS and sim-gate-wrap those of GATE_WRAP_RUNS, and each needs BENCH
 # PASS. The wrap runs read a deposit include that scripts/netlist_deposit.py
 # writes from the bench's own for the netlist's flops, and which stands ahead
-# of tb/ on the include path. sim-gate-deposit-case renames one flop of a preset register and expects the include to be refused.
-# Verilator took ten minutes to build the netlist bench, and its workload run
-# then failed with thousands of errors that Poppy and the RTL do not show, so
-# the netlist runs use Poppy alone.
+# of tb/ on the include path. sim-gate-deposit-case renames one flop of a
+# preset register and expects the include to be refused.
 GATE_NAME ?=
 GATE_RUNS ?= workload
 GATE_WRAP_RUNS ?= burst_wrap
 GATE_DIR := $(SIM_DIR)/gate/$(GATE_NAME)
 GATE_DEPOSIT_CASE := tests/cases/deposit_bit_missing.sed
-GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-deposit-case
+GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-deposit-case sim-gate-verilator sim-gate-states \
+  sim-gate-states-case
 
 # The output stepper's ring and lap are unread, so synthesis removes them.
 GATE_UNUSED := u_traj.u_output.beat_ring u_traj.u_output.beat_lap
@@ -179,6 +178,127 @@ $(GATE_DIR)/deposit_case/pass: $(GATE_NETLIST) $(GATE_DEPOSIT_CASE) $(GATE_DEPOS
 	sed -f $(GATE_DEPOSIT_CASE) $(GATE_NETLIST) > $(@D)/netlist.v
 	! $(call GATE_DEPOSIT,$(@D)/netlist.v,$(@D)/mseq_tb_deposit.svh) > $(@D)/deposit.log 2>&1
 	diff $(@D)/deposit.log $(GATE_DEPOSIT_CASE:.sed=.expected)
+	touch $@
+
+# GATE-LEVEL RUNS IN VERILATOR
+# The netlist bench built as the RTL bench, with the netlist in place of rtl/,
+# in $(GATE_DIR)/verilator, and the runs of GATE_RUNS. GATE_VERILATOR_MODELS
+# stands ahead of the kit's cell models and replaces its tie cell and flop
+# primitives, which Verilator 5.046 simulates wrongly (Tools, section
+# Verilator and the kit's models).
+GATE_VERILATOR_MODELS ?= scripts/kit_cell_models.v
+GATE_VERILATOR_DIR := $(GATE_DIR)/verilator
+GATE_VERILATOR_BENCH := $(GATE_VERILATOR_DIR)/obj/Vmseq_tb
+GATE_VERILATOR_RUN = $(1) +verilator+seed+1 $(RUN_$*) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1
+
+.PHONY: sim-gate-verilator
+sim-gate-verilator: $(addprefix $(GATE_VERILATOR_DIR)/,$(addsuffix .pass,$(GATE_RUNS)))
+
+$(GATE_VERILATOR_BENCH): $(GATE_NETLIST) $(GATE_VERILATOR_MODELS) $(BENCH_FILES) $(BENCH_INCLUDES)
+	mkdir -p $(@D)
+	$(call VERILATOR_BUILD,,$(GATE_VERILATOR_MODELS) $(GATE_NETLIST)) > $(GATE_VERILATOR_DIR)/build.log 2>&1
+
+$(GATE_VERILATOR_DIR)/%.pass: $(GATE_VERILATOR_BENCH)
+	rm -f $@
+	$(call GATE_VERILATOR_RUN,$<,$(@:.pass=.log))
+	@$(call SIM_VERDICT,$(@:.pass=.log))
+	touch $@
+
+# NETLIST STATES IN BOTH SIMULATORS
+# A probe bound into the netlist (scripts/state_probe.py) prints every port
+# but the clocks and every flop at each falling core_clk edge, in Poppy and in
+# Verilator, and scripts/compare_states.py names the first cycle and bits that
+# differ. The bench draws its stimulus from $urandom, whose sequence differs
+# between the simulators, and it redraws s_axis_tdata on every cycle. That
+# input is left free, and the comparison ends where another input differs.
+# The first difference is then the design's first load of s_axis_tdata, and
+# sim-gate-states expects exactly that (tests/cases/gate_states_models.expected)
+# and BENCH PASS in both runs. sim-gate-states-case builds the Verilator side
+# on the kit's models alone and expects the tied outputs of
+# tests/cases/gate_states_kit.expected. Both files hold for release 1.3's base.
+GATE_STATES_DIR := $(GATE_DIR)/states
+GATE_PROBE := $(GATE_STATES_DIR)/state_probe.sv
+GATE_PROBE_NAMES := $(GATE_STATES_DIR)/state_names.txt
+GATE_STATES_FREE := s_axis_tdata
+GATE_STATES_EXPECTED := tests/cases/gate_states_models.expected
+GATE_STATES_CASE := tests/cases/gate_states_kit.expected
+GATE_STATES_COMPARE = python3 scripts/compare_states.py $(GATE_PROBE_NAMES) $(GATE_STATES_DIR)/poppy/workload.log \
+  $(GATE_STATES_DIR)/$(1)/workload.log $(addprefix --free-input ,$(GATE_STATES_FREE))
+
+.PHONY: sim-gate-states sim-gate-states-case
+sim-gate-states: $(GATE_STATES_DIR)/pass
+sim-gate-states-case: $(GATE_STATES_DIR)/case_pass
+
+$(GATE_PROBE): $(GATE_NETLIST) scripts/state_probe.py
+	mkdir -p $(@D)
+	python3 scripts/state_probe.py $(GATE_NETLIST) $@ $(GATE_PROBE_NAMES) > $(@D)/probe.log
+
+$(GATE_STATES_DIR)/poppy/files.f: $(GATE_PROBE) $(BENCH_FILES) $(BENCH_INCLUDES)
+	mkdir -p $(@D)
+	$(call GATE_FILE_LIST,$(GATE_PROBE),+incdir+tb)
+
+$(GATE_STATES_DIR)/poppy/%.log: $(GATE_STATES_DIR)/poppy/files.f
+	$(call GATE_RUN,$<,$@) || true
+
+$(GATE_STATES_DIR)/verilator/obj/Vmseq_tb: $(GATE_PROBE) $(GATE_NETLIST) $(GATE_VERILATOR_MODELS) $(BENCH_FILES) \
+  $(BENCH_INCLUDES)
+	mkdir -p $(@D)
+	$(call VERILATOR_BUILD,,$(GATE_VERILATOR_MODELS) $(GATE_PROBE) $(GATE_NETLIST)) > $(@D)/../build.log 2>&1
+
+$(GATE_STATES_DIR)/verilator_kit/obj/Vmseq_tb: $(GATE_PROBE) $(GATE_NETLIST) $(BENCH_FILES) $(BENCH_INCLUDES)
+	mkdir -p $(@D)
+	$(call VERILATOR_BUILD,,$(GATE_PROBE) $(GATE_NETLIST)) > $(@D)/../build.log 2>&1
+
+# Each log is judged by the rules below.
+$(GATE_STATES_DIR)/verilator/%.log: $(GATE_STATES_DIR)/verilator/obj/Vmseq_tb
+	$(call GATE_VERILATOR_RUN,$<,$@) || true
+
+$(GATE_STATES_DIR)/verilator_kit/%.log: $(GATE_STATES_DIR)/verilator_kit/obj/Vmseq_tb
+	$(call GATE_VERILATOR_RUN,$<,$@) || true
+
+$(GATE_STATES_DIR)/pass: $(GATE_STATES_DIR)/poppy/workload.log $(GATE_STATES_DIR)/verilator/workload.log \
+  scripts/compare_states.py $(GATE_STATES_EXPECTED)
+	rm -f $@
+	! $(call GATE_STATES_COMPARE,verilator) > $(@D)/compare.log
+	diff $(@D)/compare.log $(GATE_STATES_EXPECTED)
+	@$(call SIM_VERDICT,$(GATE_STATES_DIR)/poppy/workload.log)
+	@$(call SIM_VERDICT,$(GATE_STATES_DIR)/verilator/workload.log)
+	touch $@
+
+$(GATE_STATES_DIR)/case_pass: $(GATE_STATES_DIR)/poppy/workload.log $(GATE_STATES_DIR)/verilator_kit/workload.log \
+  scripts/compare_states.py $(GATE_STATES_CASE)
+	rm -f $@
+	! $(call GATE_STATES_COMPARE,verilator_kit) > $(@D)/case.log
+	diff $(@D)/case.log $(GATE_STATES_CASE)
+	touch $@
+
+# KIT MODELS CASE
+# A tie cell behind a port, and a flop that feeds a clock gate's enable and is
+# read by a flop on another leaf, in Verilator with the kit's models alone and
+# with GATE_VERILATOR_MODELS ahead of them. Each run must print exactly the
+# CASE lines of its expected file: the first shows both faults, the second
+# none.
+MODELS_CASE := tests/cases/kit_models_case.sv
+MODELS_CASE_DIR := $(SIM_DIR)/kit_models_case
+MODELS_CASE_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 --top-module kit_models_case -Mdir $(@D) -o case \
+  $(1) $(MODELS_CASE) $(addprefix -v ,$(KIT_CELLS))
+
+.PHONY: sim-gate-models-case
+sim-gate-models-case: $(MODELS_CASE_DIR)/kit.pass $(MODELS_CASE_DIR)/models.pass
+
+$(MODELS_CASE_DIR)/kit/case: $(MODELS_CASE)
+	mkdir -p $(@D)
+	$(call MODELS_CASE_BUILD,) > $(@D)/build.log 2>&1
+
+$(MODELS_CASE_DIR)/models/case: $(MODELS_CASE) $(GATE_VERILATOR_MODELS)
+	mkdir -p $(@D)
+	$(call MODELS_CASE_BUILD,$(GATE_VERILATOR_MODELS)) > $(@D)/build.log 2>&1
+
+$(MODELS_CASE_DIR)/%.pass: $(MODELS_CASE_DIR)/%/case tests/cases/kit_models_%.expected
+	rm -f $@
+	$< +verilator+seed+1 > $(@D)/$*.log 2>&1
+	grep '^CASE' $(@D)/$*.log | diff - tests/cases/kit_models_$*.expected
 	touch $@
 
 # GATED RESET CASE
