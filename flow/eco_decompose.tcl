@@ -102,6 +102,9 @@ foreach end $dominated {
   }
 }
 utl::info FLW 964 "[llength $ends] of them are registers that may be decomposed"
+set register_list [open $reports/decompose_registers.txt w]
+foreach end $ends { puts $register_list [string map {\\ {}} $end] }
+close $register_list
 
 # SELECTS
 # Each of those register inputs selects between the two outcomes of its own
