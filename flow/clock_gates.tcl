@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gate_loads 16           ;# flops behind one gate
-set gate_span 250000        ;# half perimeter of their box, database units
+set gate_reach 235000       ;# half perimeter of their box plus 16 um a flop, database units
+set ::flop_length 16000     ;# database units
 
 # The place of a clock pin: a flop's centre, or the pin itself on an SRAM,
 # whose centre lies far from its clock pins.
@@ -11,32 +12,37 @@ proc centre {iterm} {
 }
 
 # Halves the loads across the longer side of their box until no part holds
-# more than the limit or spans more than the given half perimeter.
-proc split_loads {iterms limit span} {
+# more than the limit, and the half perimeter of each part's box, with a
+# length for each of its loads, stays within the reach.
+proc split_loads {iterms limit reach} {
   set points [lmap iterm $iterms { list $iterm {*}[centre $iterm] }]
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $limit && $width + $height <= $span} { return [list $iterms] }
+  set length [expr {$width + $height + $::flop_length * [llength $iterms]}]
+  if {[llength $iterms] <= $limit && $length <= $reach} { return [list $iterms] }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_loads [lrange $sorted 0 $half-1] $limit $span] \
-    [split_loads [lrange $sorted $half end] $limit $span]
+  concat [split_loads [lrange $sorted 0 $half-1] $limit $reach] \
+    [split_loads [lrange $sorted $half end] $limit $reach]
 }
 
 # CLOCK GATE COPIES
 # The clock pin of a gate is a sink of the tree too, and it sees the clock one
 # gate delay before the flops behind it. The tree builder balances that lead.
-# Every gate is copied until each copy drives at most 16 flops within 250 um
-# with no buffer between. A copy's clock pin costs about as much power in each
-# cycle as two flops' clock pins, and the flops of one register group lie
-# spread along their readers: at 40 um a 92-bit queue entry took 45 copies.
-# An sdlclkp_4 copy then leads its flops by about 0.47 ns at ss, and the
-# window stays under 0.4 ns. The copies share the enable and scan_en, and the
-# tree builder must neither buffer below them nor size them down, so they are
-# marked do-not-touch.
+# Every gate is copied until each copy drives a few nearby flops with no
+# buffer between. A copy's clock pin costs about as much power in each cycle
+# as two flops' clock pins, and the flops of one register group lie spread
+# along their readers, so a copy should take as many as its edge allows.
+# Sign-off holds every register clock pin to 150 ps of slew at tt. On the
+# first gated layout an sdlclkp_4 copy's edge there came to about 18 ps +
+# 6.8 ps a flop + 0.44 ps an um of its flops' half perimeter, so a copy takes
+# at most 16 flops and no more than 235 um of half perimeter plus 16 um a
+# flop, which aims at 120 ps. The copies share the enable and scan_en, and
+# the tree builder must neither buffer below them nor size them down, so they
+# are marked do-not-touch.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} { lappend gates $inst }
@@ -52,7 +58,7 @@ foreach gate $gates {
   }
 
   set number 0
-  foreach part [split_loads $loads $gate_loads $gate_span] {
+  foreach part [split_loads $loads $gate_loads $gate_reach] {
     if {$number == 0} {
       set copy $gate
     } else {
