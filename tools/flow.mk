@@ -17,7 +17,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS) $(SYNTH_
 	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(NUM_TAGS) $(FUNC_SDC) "$(SRAM_LIBS)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log
 	cp $(SYNTH_DIR)/mseq.v $@
-	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
 
 # LAYOUT STAGES
 floorplan: $(FLOORPLAN_DB)
@@ -26,7 +29,7 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 final: $(SIGNOFF_NETLIST) $(SIGNOFF_DEF) $(SIGNOFF_GDS) $(SIGNOFF_IMAGE)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SRAM_LIBS) $(SRAM_LEFS)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_SCRIPTS) $(SRAM_LIBS) $(SRAM_LEFS)
 	$(FLOW_MAKE) do-1_synth do-floorplan
 
 $(PLACE_DB): $(FLOORPLAN_DB) $(PLACE_SCRIPTS)
