@@ -30,6 +30,7 @@ help:
 	@echo "make final       the base revision to GDS"
 	@echo "make revb        revision B, the ECO on the base's routed database, to GDS"
 	@echo "make congestion  every net of both final layouts routed again globally"
+	@echo "make gate-picture the base's clock gate copies and their flops (doc/images/mseq_gates.png)"
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
 	@echo "make signoff     both revisions from a clean build to GDS, then sign-off"
 	@echo "make views       hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF, SDC"
@@ -83,6 +84,16 @@ SPARE_IMAGE ?= doc/images/mseq_spares.png
 spare-picture: $(SIGNOFF_DEF) scripts/cone_picture.py $(SRAM_LEFS)
 	python3 scripts/cone_picture.py $(SIGNOFF_DEF) /dev/null $(SPARE_IMAGE) \
 	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --cone-pattern 'spare_*' --width 1200
+
+# The clock gate copies (white) with their flops in one colour per copy, and an
+# enlarged window with a line from each copy to its flops
+GATE_IMAGE ?= doc/images/mseq_gates.png
+
+.PHONY: gate-picture
+gate-picture: $(SIGNOFF_DEF) scripts/gate_picture.py $(SRAM_LEFS)
+	python3 scripts/gate_picture.py $(SIGNOFF_DEF) $(GATE_IMAGE) \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # PROTOCOL MODELS
 model:
