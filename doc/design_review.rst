@@ -504,7 +504,8 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
        cells included, in windows around the changed nets, and finds li1 unchanged and
        only mcon, met1, via and met2 changed; it fails when met2 is left out of the
        allowed layers.
-     - ``make check-masks`` and ``check-masks-case``
+     - ``make check-masks`` and ``check-masks-case`` (release 1.3; from release 2.0 no
+       configuration freezes layers)
    * - R20
      - The floorplan check stopped on a final DEF: the router's antenna-load buffers
        have an open output, and the scan walk followed them.
@@ -512,3 +513,70 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - The walk passes over a repeater whose output is open. The check now runs on the
        fixed layout of the base.
      - ``make check-floorplan`` on the final DEF, ``check-floorplan-case``
+   * - R21
+     - The clean clone of release 1.3's ``make signoff`` stood outside the project's
+       folder, so sign-off's lock check had no locked copy to compare and read N/A.
+     - Medium
+     - Release 2.0's clean clone stands in the project's folder beside the locked
+       copies, and its one ``make signoff`` must pass the lock check with every other.
+     - Run 29, lock check PASS in both configurations
+   * - R22
+     - The gate-level workload failed in Verilator with thousands of errors where the
+       four-state simulator and the RTL passed, and more gates make such runs matter
+       more.
+     - Medium
+     - Not the design. Verilator reads the kit's tie cell (``conb_1``, a ``pullup``) as 0
+       behind a vector output port, so the two simulators part at cycle 1 on the 28
+       tied outputs, and it writes the kit's flop primitives as blocking assignments that
+       run before the bench's own process on the same edge.
+       ``scripts/kit_cell_models.v`` replaces both in Verilator only; the workload then
+       passes on the netlist, and every port and flop equals the four-state run's up
+       to the design's first load of the bench's random sample data.
+     - ``make sim-gate-verilator``, ``sim-gate-states``, ``sim-gate-states-case``,
+       ``sim-gate-models-case``; runs 28 and 29
+   * - R23
+     - The reorder buffer's west mouth stayed the routing hot spot (rows R10, R16): the
+       band's capture, decompressor and aligner cells crowd the 200 um band and its
+       opening, where all of the band's wires leave between two macro corners.
+     - Medium
+     - The band is 260 um and a soft blockage keeps global placement out of its west
+       opening. Edges over the reserve at the mouth after global routing of every
+       net: base 14 and revision B 17 in release 1.3 (run 26), 0 and 0 in release 2.0.
+     - ``make congestion``; runs 28 and 29
+   * - R24
+     - The plan's power estimate (110 mW) was 45% low against sign-off's 160.0 mW.
+     - Medium
+     - The estimate left out the SRAMs' clock energy in their Liberty (38.9 mW) and took
+       the clock as half of the logic. The plan's section Power gives the measured
+       breakdown, and the integration notes the figures by revision.
+     - Run 27 (breakdown), runs 28 and 29 (release 2.0)
+   * - R25
+     - The two surviving mutants, the unreached AR-wait check (row R8) and C9.
+     - Low
+     - Open. The bench is locked in this release, so no test was added. The SRAM
+       ports' chip select, which now duplicates the port's clock gate outside shift
+       mode, gives a third survivor (``port1_enable`` stuck) where sign-off's draw
+       falls on it.
+     - Sign-off's mutants check, run 29
+   * - R26
+     - The plan put a partial placement blockage at 60% over the notch corner, which
+       the flow never built; the detailed placer takes a partial blockage for a full
+       one and refuses the taps under it.
+     - Low
+     - The plan now says so. Global routing has not run over the reserve at the corner in
+       any layout.
+     - Run 28, ``make congestion``
+   * - R27
+     - An SRAM port's gate went to the macro's centre, far from the port's clock pin:
+       the SRAM clock pins came 0.3 to 0.7 ns late (window 0.874 ns at ss).
+     - High
+     - A gate in front of an SRAM port is placed at the port's clock pin. Window 0.384
+       ns at ss.
+     - Run 28, ``make check-clock-tree``
+   * - R28
+     - Copies of four flops within 40 um cost more than they save, and the flops of a
+       gated group lie along their readers (2,585 copies within 80 um).
+     - Medium
+     - Copies of up to 16 flops within 250 um: 946 copies, window under 0.4 ns, the
+       lead balanced by the tree builder.
+     - Run 28, ``make check-clock-tree``

@@ -100,9 +100,58 @@ Power on the workload
 ---------------------
 
 Sign-off simulates the bench run workload (full rate both ways, 4 samples per cycle) on
-the final netlist with its parasitics: 160.3 mW for the base and 161.2 mW for revision B
-at tt_025C_1v80. The SRAMs' share
-rests on the kit's typical-only view and the 5 mW figure, so the total is an estimate.
+the final netlist with its parasitics at tt_025C_1v80. From release 2.0 on most
+register groups and every SRAM port have their own clock gate, which took a third off
+the block's power. Figures in mW, from sign-off's power table (runs 26 and 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base 1.3
+     - Base 2.0
+     - Revision B 1.3
+     - Revision B 2.0
+   * - Flops
+     - 37.2
+     - 14.1
+     - 37.2
+     - 14.1
+   * - Clock gates
+     - 3.2
+     - 5.3
+     - 3.2
+     - 5.3
+   * - Clock tree buffers and inverters
+     - 17.3
+     - 11.1
+     - 17.3
+     - 11.1
+   * - Hold buffers and other logic
+     - 13.1
+     - 10.2
+     - 13.9
+     - 11.1
+   * - SRAMs, their Liberty (clock pins)
+     - 39.2
+     - 22.4
+     - 39.2
+     - 22.4
+   * - SRAMs, the specification's 5 mW each
+     - 50.0
+     - 50.0
+     - 50.0
+     - 50.0
+   * - Total
+     - 160.0
+     - 113.0
+     - 160.8
+     - 113.9
+
+The SRAMs' share rests on the kit's typical-only view and the 5 mW figure, so the total
+is an estimate, and sign-off leaves glitch power out. The chip's own estimate should
+take the 2.0 figures with the workload's activity: at lower rates the gated groups load
+less often and the block draws less.
 
 Clocks
 ------
@@ -129,10 +178,12 @@ handshake, through two-flop synchronizers in both directions.
 
 The top's budgets assume a ``core_clk`` insertion delay of 3.5 ns and a skew of 0.6 ns
 at ss. We measure insertion from the ``core_clk`` pin to the register and SRAM clock
-pins on the routed, extracted layout, without derates. The 408 clock gates are nodes of
-the tree and are given apart. Both revisions have the same tree.
+pins on the routed, extracted layout, without derates. The clock gates, 1,733 copies on
+``core_clk`` and 8 on ``cfg_clk`` in release 2.0, are nodes of the tree and are given
+apart. The 20 SRAM clock pins each sit behind their port's gate. Both revisions have
+the same tree.
 
-.. list-table:: Core clock tree, measured (base, run 11)
+.. list-table:: Core clock tree, measured (base, release 2.0, run 29)
    :header-rows: 1
 
    * - Corner
@@ -141,24 +192,24 @@ the tree and are given apart. Both revisions have the same tree.
      - Earliest to latest (ns)
      - Clock gates (ns)
    * - ss_100C_1v60
-     - 3.473
-     - 0.262
-     - 3.358 to 3.619
-     - 3.040 to 3.195
+     - 3.529
+     - 0.341
+     - 3.359 to 3.699
+     - 3.036 to 3.282
    * - tt_025C_1v80
-     - 1.934
-     - 0.163
-     - 1.858 to 2.022
-     - 1.701 to 1.782
+     - 1.971
+     - 0.199
+     - 1.882 to 2.081
+     - 1.712 to 1.870
    * - ff_n40C_1v95
-     - 1.302
-     - 0.115
-     - 1.240 to 1.355
-     - 1.145 to 1.204
+     - 1.334
+     - 0.127
+     - 1.273 to 1.400
+     - 1.162 to 1.271
 
-``cfg_clk`` has a mean insertion of 0.888 ns at ss with a 10 ps window. Revision B
-keeps the tree cell for cell; its wires around the moved pins give 3.471 ns and a
-0.268 ns window at ss (run 17).
+``cfg_clk`` has a mean insertion of 1.253 ns at ss with a 0.124 ns window. Revision B
+keeps the tree cell for cell (run 29 gives its figures). Sign-off holds every register
+clock pin to 150 ps of slew at tt, which the gate copies are sized for.
 
 Port budgets
 ------------
@@ -252,8 +303,9 @@ Spare cells
 -----------
 
 Both revisions carry 60 clusters of spare cells for a change of function in metal alone.
-They are placed with the design and held in place (FIRM). Release 1.3 uses 10 of them in
-each revision for the burst-count wrap fix (below); the others are unused. The
+They are placed with the design and held in place (FIRM). From release 2.0 on every
+spare is unused again; release 1.3 used 10 of them in each revision for the burst-count
+wrap fix (below), which the base layers now carry. The
 rule behind them is in the design plan, section Spare cells. The picture of the base
 (``doc/images/mseq_spares.png``) shows the clusters in cyan.
 
@@ -326,17 +378,19 @@ Using a spare
   repairs leave them alone. The flag must be cleared on the spare and on its tie net
   before a pin is rewired, or the database refuses the change. The flops are not
   dont_touch, because the tree builder must reach them.
-- The list marks each tie cell as ``tie``. In release 1.3 each revision's list marks
-  exactly the 10 spares of the fix as used (``make check-spares-used``).
+- The list marks each tie cell as ``tie``. In release 2.0 it marks no spare as used.
 - A fix read from the DEF, as ours is, meets no dont_touch flag, since DEF does not
   carry it.
 - The project's equivalence job pairs a used spare flop with its register by a list
-  (``flow/burst_wrap_registers.txt``) and proves every unused spare flop constant.
+  (``EQUIV_PAIRS``, a file of register and spare flop, one pair a line) and proves every
+  unused spare flop constant.
 
 Metal fix of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 wires the fix for the wrap of the 48-bit burst counts (design review row
+This section records release 1.3, whose commit 407a5c7 rebuilds it; from release 2.0
+the flow builds the fix into the base layers. Release 1.3 wires the fix for the wrap of
+the 48-bit burst counts (design review row
 C3) into release 1.2's layout of each revision, with no cell added, removed, moved or
 resized. Both revisions use the same 10 spares of six clusters and rewire the same 24
 nets. The fix's table

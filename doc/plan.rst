@@ -202,13 +202,34 @@ synchronizer. ``scan_en`` has its own buffer tree. A short simulation of our own
 pattern through every chain of the final netlist.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``mseq_clock_gate``, with SCE on
-``scan_en`` so that every gate is open in shift mode.
+``scan_en`` so that every gate is open in shift mode. Every gate stands in the RTL, and
+synthesis infers none.
 
-- The capture enable gates the compressor and the staging write side, on the burst grid.
-- The output enable gates only the aligner's data registers.
-- Synthesis infers further gates for register banks that have a load enable.
-- No gate covers an AXI handshake, the tags, the slots, the steppers or the beat
-  counters, so the timeline and the AXI protocol never stop for an enable.
+- Every register group of 16 bits or more that loads in well under most cycles has its
+  own gate, at its natural granularity: each queue, FIFO, skid, line, order and aligner
+  entry, each slot, each gather beat of the compressor, each configuration register,
+  and the burst, delay, numbering and request registers of each stepper.
+- A gate's enable is exactly the load condition of its registers, or the OR of those
+  conditions, so a register loads the same values on the same cycles as without the
+  gate. Equivalence of the RTL with its netlists proves it.
+- A register with an asynchronous reset keeps its load condition, and reset also holds
+  its gate open, so that a reset that is low from time zero clears it in simulation.
+- Each SRAM port is gated on its own port enable. A deselected port sees no edge, and
+  its read data keep their last value. Its chip select still follows the enable, so
+  that a port whose gate scan holds open neither reads nor writes.
+- No gate takes its enable from the R channel or the tag release, because revision B
+  decomposes that cone register input by register input. The one exception is the R
+  beat register, gated on RVALID alone, as synthesis gated it before.
+- AXI valid and ready flops, the tag registers, the bank timers and every group that
+  loads in most cycles (the head, the capture registers, the output beat) stay on the
+  core clock.
+
+Up to release 1.3 no gate covered an AXI handshake, the tags, the slots, the steppers or
+the beat counters, so that the timeline and the AXI protocol could never stop for an
+enable. A gate whose enable is the load condition itself cannot stop a register that
+would have loaded, so the rule now keeps only the handshakes, the tags, the bank timers
+and the R channel's cone on the core clock. The reason for the change is the power
+report of release 1.3 (section Power below).
 
 Floorplan
 ---------
@@ -334,8 +355,10 @@ the instances by name.
   Both lead east to the W registers beside the notch's west-facing edge, about 400 um
   away.
 - The reorder buffer is a 2 x 2 array under the notch, shifted west. The top row is MX
-  and the bottom row R0, so all four read ports face the 200 um band between the rows,
-  where capture, decompressor and aligner sit. The half-cycle read path is the tightest
+  and the bottom row R0, so all four read ports face the 260 um band between the rows,
+  where capture, decompressor and aligner sit. The band was 200 um up to release 1.3,
+  where global routing ran over the reserve at its west opening in every layout
+  (review row R23). The half-cycle read path is the tightest
   path of the block, so the read ports get the short side. The top row's write ports face
   the R registers under the notch's north-facing edge. The bottom row's write data take a
   registered detour down the west side, which costs a cycle of R latency but leaves the
@@ -350,13 +373,18 @@ Keep-outs and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - No macro lies within 400 um of the notch's inner corner (1,900, 1,900). The nearest are
-  WS3 at 414 um and ROB0 at 420 um. Both 128-bit AXI data buses converge there, so a
-  partial placement blockage at 60% density covers the 300 um square southwest of the
-  corner to leave room for their wires.
+  WS3 at 414 um and ROB0 at 420 um. Both 128-bit AXI data buses converge there. The
+  plan first put a partial placement blockage at 60% density over the 300 um square
+  southwest of the corner. The flow never built it, and the detailed placer takes a
+  partial blockage for a full one, so the corner has the macro keep-out alone; global
+  routing has not run over the reserve there in any layout (review row R26).
 - Every macro has a channel of at least 60 um on each side, and none is flush with the
   outline. The channel between WS0 and WS1 (and WS2 and WS3) is 60 um wide and carries
   their address pins. Channels narrower than 100 um get a soft placement blockage, so that
   the placer does not fill their mouths.
+- A soft placement blockage covers the read band's west opening, from 60 um west of the
+  macros' edge to 40 um inside the band. The band's wires to the rest of the core all
+  leave there, between two macro corners.
 - Each macro has a 10 um placement halo, in which rows are cut.
 
 Pins
@@ -409,14 +437,110 @@ Power grid
   least four times for each macro.
 - The block's supply pins are its met5 straps, where the chip grid lands.
 
-We estimate the block's power at about 110 mW at the typical corner: about 60 mW of
-logic, of which half is the clock, and 5 mW for each SRAM as the specification's limits
-take it. That is 61 mA, or 8.8 mA/mm2 over the core. A met5 strap fed at both ends of a
-2,900 um run with a 100 um band drops 8.8e-9 A/um2 x 100 um x (0.0285 ohm / 3.2 um) x
-2,900^2 / 8 um2, about 8 mV, or 0.5% of 1.8 V. The met4 straps and met1 rails add well
-under 1 mV at these pitches. This leaves most of the 3% per rail for the vias and for
-the chip grid above, since the drops of the two levels add. The SRAM share rests on the
-assumed 5 mW each and is an estimate.
+The grid is sized for the block's power on the workload at tt (section Power below),
+160 mW in release 1.3 and about 111 mW from release 2.0 on. At 160 mW that is 89 mA, or
+12.3 mA/mm2 over the core. A met5 strap fed at both ends of a 2,900 um run with a 100 um
+band drops 1.23e-8 A/um2 x 100 um x (0.0285 ohm / 3.2 um) x 2,900^2 / 8 um2, about
+12 mV, or 0.6% of 1.8 V. The met4 straps and met1 rails add well under 1 mV at these
+pitches. This leaves most of the 3% per rail for the vias and for the chip grid above,
+since the drops of the two levels add. Sign-off feeds the grid at the met5 pins and
+reads 0.046% (release 1.3).
+
+Power
+~~~~~
+
+The first estimate was about 110 mW at tt: 60 mW of logic, half of it the clock, and
+5 mW for each SRAM as the specification's limits take it. Sign-off measured 160.0 mW on
+the workload at tt in release 1.3 (run 26), 45% more. The breakdown of that run (run 27,
+``make power-breakdown``) shows where the estimate went wrong.
+
+.. list-table:: Release 1.3, base, workload at tt (sign-off's power table)
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Class
+     - mW
+     - Note
+   * - Flops
+     - 37.2
+     - 11,535 flops, 10,179 of them on an ungated clock (32.4 mW)
+   * - Clock gates
+     - 3.2
+     - 408 copies of 12 gates, whose enables were high in nearly every cycle
+   * - Clock tree buffers and inverters
+     - 17.3
+     - 1.25 uW for each sink of a leaf buffer
+   * - Hold buffers
+     - 0.1
+     -
+   * - Other logic
+     - 12.9
+     - hold multiplexers, repair buffers, data path
+   * - SRAMs, Liberty
+     - 39.2
+     - 13.8 pJ per edge on each port's clock pin, selected or not
+   * - SRAMs, specification figure
+     - 50.0
+     - 5 mW for each macro, added by sign-off
+   * - Total
+     - 160.0
+     -
+
+The estimate left out the SRAMs' own clock energy, which their Liberty charges on every
+edge of both ports, and it took the clock as half of the logic where it is three
+quarters of it. An sdfxtp_1 takes 19.9 fJ on each clock transition, 2.99 uW when it is
+clocked in every cycle, whether or not it loads. The enable census (``make
+enable-census``) finds 9,504 of the 11,396 register bits of the RTL behind a load
+enable. 7,496 of those bits load in under a tenth of the workload's cycles, and 4,401 of
+them never do, yet only 1,356 flops sat behind a gate, and those gates opened in every
+cycle.
+
+From release 2.0 on every such group has its own gate (section Scan and clock gating),
+each SRAM port is gated on its enable, and a gate copy drives up to 16 flops as the
+clock-pin slew allows (section Clock tree). The estimate of each change before its run, from the measured costs, and
+its measure afterwards:
+
+.. list-table:: Savings at tt, release 1.3 to release 2.0, base, mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Estimate
+     - Measured
+     - 1.3 to 2.0
+   * - Flops, under gates of their own groups
+     - 18.9, and up to 1.9 more behind the compressor
+     - 23.1
+     - 37.2 to 14.1
+   * - Clock tree, fewer leaf sinks
+     - 7.5
+     - 6.2
+     - 17.3 to 11.1
+   * - Clock gates, larger copies
+     - 1.2
+     - -2.0
+     - 3.2 to 5.3
+   * - SRAMs, each port gated on its enable
+     - 16.8
+     - 16.9
+     - 39.2 to 22.4
+   * - Other logic and hold, the hold multiplexers gone
+     - not estimated
+     - 2.8
+     - 13.1 to 10.2
+   * - Total
+     - 44.4
+     - 47.0
+     - 160.0 to 113.0
+
+The copies cost more than the estimate, which took copies of 16 flops within a small
+box: sign-off's clock-pin slew at tt (section Clock tree) needs 1,741 copies. The flops
+saved more, because every group of 16 bits or more with an enable has a gate, not only
+those that load in under half of the cycles. Revision B goes from 160.8 to 113.9 mW.
+
+The specification's 50 mW for the SRAMs stays as it is. Power is measured by sign-off on
+the final layout, with activity from the netlist's own workload run and without glitch
+power. The SRAM figures rest on the kit's typical view and are estimates.
 
 Clock tree
 ~~~~~~~~~~
@@ -434,13 +558,23 @@ the mean is lost in full on each of those paths, on setup one way and on hold th
 so the mean is held to 0.1 ns.
 
 A clock gate is a node of the tree, not an end point. Its clock pin leads its flops by
-the gate delay, about 0.35 ns at ss, so it is left out of the mean and the window and
-reported on its own.
+the gate delay, about 0.43 ns at ss, so it is left out of the mean and the window and
+reported on its own. The tree builder balances the lead.
 
 The tree is built as follows:
 
-- Every clock gate is copied until each copy drives at most four flops within 40 um.
-  The copies are leaves of the tree and are not resized by it.
+- Every clock gate is copied until each copy drives at most 16 flops, and the half
+  perimeter of their box plus 16 um for each flop comes to no more than 235 um. The
+  copies are leaves of the tree and are not resized by it. A copy's clock pin costs
+  about as much power in each cycle as two flops' clock pins, so copies should be large,
+  but sign-off holds every register clock pin to 150 ps of slew at tt. Over 940 copies
+  of a first gated layout an ``sdlclkp_4`` copy's edge at tt came to 18 ps, 6.8 ps a
+  flop and 0.44 ps an um of half perimeter (R2 0.93), and the rule aims at 120 ps. The
+  flops of one gated group lie along their readers, so the rule takes 1,741 copies for
+  8,722 flops. Up to release 1.3 a copy drove at most four flops within 40 um, where
+  the gates saved nothing once their enables were high half the time. The copies lead
+  their flops by about 0.43 ns on the mean at ss, and the window stays at 0.341 ns
+  (run 28). A gate in front of an SRAM port sits at the port's clock pin.
 - Inverters (``inv_4`` to ``inv_16``) form the trunk and the branches, and clock buffers
   (``clkbuf_2`` to ``clkbuf_16``) drive the leaf clusters. A buffer stage costs about
   0.4 ns at ss and an inverter stage 0.2 to 0.3 ns.
@@ -448,7 +582,8 @@ The tree is built as follows:
   13 to 15 levels below the root. The tree comes out at about 2.9 ns at ss on the
   placement estimates.
 - ``clkbuf_8`` cells between the pin and the root bring the mean on the estimates to
-  3.28 ns. The last of them takes the size, of five, that lands nearest, which has been
+  3.28 ns, where the tree alone falls short of it. With most flops behind gates from
+  release 2.0 on, the tree alone comes to about 3.43 ns and needs no root buffer. The last of them takes the size, of five, that lands nearest, which has been
   within 0.06 ns. Every sink gets the same delay, so the window does not change.
 - Routing and the repair of the tree on the routed wires add 0.07 to 0.26 ns to the
   mean over five layouts. So once the routed tree is repaired, the mean is measured
@@ -597,7 +732,9 @@ There are 60 clusters, 900 cells and 9,159 um2. That is 1.6% of the 0.583 mm2 of
 standard cells at placement without the pool, in the middle of the usual 1 to 2%, and
 it takes utilization from 45.76% to 45.89%, under the specification's 46%. The 17,000
 um2 left to 46% would have allowed 2.9%, but the tree and repair grow with every flop,
-and the known fix (below) needs a small part of four clusters.
+and the known fix (below) needs a small part of four clusters. From release 2.0 the
+clock gates remove the hold multiplexers of the gated groups, and the final base comes
+to 45.7% with the same pool.
 
 Clusters follow the logic. Synthesis is flat, so only the registers keep their unit's
 name, and the clusters of a unit go by its core flops:
@@ -609,9 +746,12 @@ name, and the clusters of a unit go by its core flops:
   until there is a part for each cluster. The cluster sits at the flop of its part that
   lies nearest the part's centre.
 - No cluster is centred in a routing hot spot: the reorder buffer's read band at its
-  west mouth (x 1,280 to 1,440 um, y 880 to 1,190 um) and between its columns (x 2,030
-  to 2,200 um, y 890 to 1,180 um), where global routing of the base ends over the
-  reserve (run 11), and the notch's inner corner (x and y 1,750 to 1,960 um).
+  west mouth (from 100 um west of the macros' edge to 60 um inside) and where the
+  channel between its columns crosses it (40 um either side), over the band's height
+  and 60 and 50 um beyond, where global routing ran over the reserve up to release 1.3,
+  and the notch's inner corner (x and y 1,750 to 1,960 um). The boxes follow the macros.
+  Where every flop of a unit's part lies in them, the cluster goes to the unit's flop
+  outside them that lies nearest the part's centre.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +826,9 @@ The known fix
 ~~~~~~~~~~~~~
 
 The RTL carries the fix for the wrap of the 48-bit burst counts (review row C3), and
-release 1.3 wires it into release 1.2's layouts from the pool in metal alone.
+release 1.3 wired it into release 1.2's layouts from the pool in metal alone. From
+release 2.0 on the flow builds it into the base layers with the rest of the RTL, and the
+pool is unused again in both revisions. The mapping below is release 1.3's.
 
 - A stepper takes a position as lying before burst 0 when the subtraction of the delay
   from the beat's burst count borrows. After the wrap the subtraction borrows again, as
