@@ -580,3 +580,16 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - Copies of up to 16 flops within 250 um: 946 copies, window under 0.4 ns, the
        lead balanced by the tree builder.
      - Run 28, ``make check-clock-tree``
+   * - R29
+     - A change after RTL freeze: the clocks of 8,722 flops and the 20 SRAM clock pins
+       go behind 165 new gates. A gate whose enable were wider or narrower than its
+       registers' load condition would change when they load.
+     - High
+     - Reason for the change: release 1.3's power report (10,179 flops on an ungated
+       clock, 32.4 mW; SRAM clock pins 38.9 mW; run 27). Each enable is the load
+       condition or the OR of them, and registers with an asynchronous reset keep
+       theirs. Both simulators pass every bench run, sign-off's equiv and rtl checks
+       and the project's equivalence jobs pass on both revisions, and release 1.3's
+       netlist was proved against the gated netlist before the compressor's gate was
+       split. A direct proof of the two RTLs did not finish.
+     - Runs 28 and 29, ``make sim``, ``make equiv``, ``make equiv-revb``

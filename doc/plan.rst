@@ -734,7 +734,7 @@ it takes utilization from 45.76% to 45.89%, under the specification's 46%. The 1
 um2 left to 46% would have allowed 2.9%, but the tree and repair grow with every flop,
 and the known fix (below) needs a small part of four clusters. From release 2.0 the
 clock gates remove the hold multiplexers of the gated groups, and the final base comes
-to 45.7% with the same pool.
+to 45.44% with the same pool.
 
 Clusters follow the logic. Synthesis is flat, so only the registers keep their unit's
 name, and the clusters of a unit go by its core flops:

@@ -198,8 +198,11 @@ lines at 0.062, the steppers' counts at 0.042). The largest ungated groups:
    G032    93   1.000      u_sched.head_load                     u_sched.head, head_valid
    G033    92   0.000      write of u_sched.queue[0]             u_sched.queue
 
-The full table is ``build/census/enable_census.tsv``; ``make enable-census`` writes it
-again from the RTL.
+The full table, every group with its bits, registers, gate and duties, is
+``runs/27_enable_census.tsv``, which ``make enable-census`` wrote from release 1.3's RTL.
+The census script groups registers by a clock port and an enable, so on the gated RTL of
+release 2.0 it misses the registers behind a gate that lost their enable. The duty of
+each gate of release 2.0 comes from ``make sim-gate-duty`` instead (run 28).
 
 Estimates before the respin
 ---------------------------

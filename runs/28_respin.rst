@@ -100,6 +100,14 @@ stopped on the missing buffer; it now leaves the root as it is. Gated flops arri
 3.573 ns on the mean at ss and ungated ones at 3.542 ns: the tree builder balances the
 copies' lead.
 
+Each gate's enable in the workload window (``make sim-gate-duty``, all 165 gates in
+``runs/28_gate_duty.tsv``) is high in 0.112 of the cycles on the flop-weighted mean: the
+queue, FIFO, configuration and prefetch gates never open, the aligner's entries and lines
+in 0.062 to 0.067, the steppers' and counters' gates in 0.042, the compressor's beats,
+shift and block in 0.333, the R beat and ROB write gates in 0.662, the first skid entry in
+0.667, and the aligner's output gate in every cycle. The SRAM ports open in 0.66 to 0.67
+of the cycles and the trajectory tables' never.
+
 Revision B's margin
 -------------------
 
@@ -149,7 +157,7 @@ Sign-off's clocks, slack, electrical and power checks on the final layouts (the
      - 3.529 ns, 0.341 ns
      - the same tree
    * - Utilization of the final base
-     - 45.7%
+     - 45.44%
      - base placement
 
 Power by class against run 27's estimate, base, mW:
