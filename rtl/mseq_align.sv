@@ -174,7 +174,7 @@ module mseq_align
 
   // ORDER QUEUE
   // A beat adds up to two orders, the first block's ahead of the second's.
-  order_t     orders [ORDERS];
+  order_t [ORDERS-1:0] orders;
   logic [3:0] order_write;
   logic [3:0] order_read;
   logic [2:0] order_after;
@@ -219,8 +219,8 @@ module mseq_align
   end
 
   // DELAY LINE
-  beat_t      line [LINE_DEPTH];
-  logic       line_active [LINE_DEPTH];
+  beat_t [LINE_DEPTH-1:0] line;
+  logic [LINE_DEPTH-1:0] line_active;
   logic [3:0] line_write;
   logic [3:0] line_read;
   logic [4:0] ticks_seen;
@@ -396,7 +396,7 @@ module mseq_align
     capture_data <= read_data;
 
   // ENTRIES
-  logic [BLOCK_BITS-1:0] entry_data [ENTRIES];
+  logic [ENTRIES-1:0][BLOCK_BITS-1:0] entry_data;
   logic [ENTRIES-1:0]    entry_generation;
   logic [ENTRIES-1:0]    entry_ready;
   logic [ENTRIES-1:0]    entry_match;

@@ -128,7 +128,7 @@ module mseq_compress
   logic [5:0]   top_accumulated;
   logic [2:0]   exponent;
   logic [2:0]   shift_exponent;
-  logic [127:0] gather [3];
+  logic [2:0][127:0] gather;
 
   always_comb begin
     beat_top = '0;

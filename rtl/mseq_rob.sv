@@ -257,9 +257,9 @@ module mseq_rob
   end
 
   // SLOTS
-  logic [5:0]  slot_number [NUM_SLOTS];    // request number mod 64
-  logic [3:0]  slot_lap [NUM_SLOTS];
-  logic [4:0]  slot_burst [NUM_SLOTS];
+  logic [NUM_SLOTS-1:0][5:0] slot_number;    // request number mod 64
+  logic [NUM_SLOTS-1:0][3:0] slot_lap;
+  logic [NUM_SLOTS-1:0][4:0] slot_burst;
   logic [31:0] slot_closed;
   logic [31:0] slot_filled;
   logic [31:0] slot_error;

@@ -65,7 +65,7 @@ module mseq_sched
     logic [3:0]  lap;
   } request_t;
 
-  request_t    queue [QUEUE_DEPTH];
+  request_t [QUEUE_DEPTH-1:0] queue;
   request_t    queue_oldest;
   request_t    incoming;
   request_t    candidate;

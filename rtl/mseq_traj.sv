@@ -372,7 +372,7 @@ module mseq_traj (
     logic [27:0] rate;
   } record_t;
 
-  record_t     fifo [FIFO_DEPTH];
+  record_t [FIFO_DEPTH-1:0] fifo;
   record_t     fifo_head;
   logic [2:0]  fifo_write;
   logic [2:0]  fifo_read;

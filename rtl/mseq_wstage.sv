@@ -315,8 +315,8 @@ module mseq_wstage
   end
 
   // SKID BUFFER AND W REGISTER
-  logic [127:0] skid_data [SKID_DEPTH];
-  logic         skid_last [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0][127:0] skid_data;
+  logic [SKID_DEPTH-1:0] skid_last;
   logic [1:0]   skid_read;
   logic [1:0]   skid_write;
   logic [127:0] skid_head_data;
