@@ -49,7 +49,8 @@ $(FLOW_WORK)/lib/%.lef: $(SRAM_DIR)/lef/%.lef
 FLOORPLAN_SCRIPTS := flow/config.mk flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spares.tcl flow/clock_gates.tcl flow/padding.tcl flow/repair.tcl flow/place.tcl
 CTS_SCRIPTS := flow/tree.tcl flow/padding.tcl flow/cts.tcl flow/modes.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/route_layers.tcl flow/modes.tcl flow/global_routes.tcl flow/routed_tree.tcl flow/root_delay.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/route_layers.tcl flow/modes.tcl flow/global_routes.tcl flow/routed_tree.tcl flow/root_delay.tcl \
+  flow/antenna_fix.tcl scripts/antenna_pins.tcl
 
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOORPLAN_DB := $(FLOW_RESULTS)/2_floorplan.odb

@@ -34,11 +34,13 @@ max = 5.0
 # notch's north-facing pins from x = 2,163 um on count as east-edge pins, and
 # ddr_arlen[3] followed m_axis_tdata[127] there. That pin does not move.
 # The logic item admits sizes, buffers, inverter pairs, cloned gates and pin
-# swaps only. On the base of release 2.0, which its flow times against
-# revision B's budgets, the ECO decomposes no register, so no register is
-# named here; a decomposed register would be, with its reason.
+# swaps only, so the registers whose cones the ECO decomposes on the tag
+# release are named too (decompose_registers.txt of the ECO's reports). Their
+# next state is proved equal by the equiv and rtl checks, and by the project's
+# own equivalence job.
 [frozen]
 start = "build/mseq/final.def"
 keep = ["logic", "clock_tree", "outline", "ports", "pins", "pin_order"]
-except = ["m_axis_*", "ddr_arlen[3]"]
-reason = "revision B moves the sample output pins to the south edge's east half in the base's order, and ddr_arlen[3] only loses m_axis_tdata[127] as its neighbour in sign-off's edge order; the project's own pin check holds the order of the sample output and every other pin in place"
+except = ["m_axis_*", "ddr_arlen[3]", "u_sched.bank_timer*", "u_sched.ddr_arvalid", "u_rob.record_slot*",
+          "u_rob.tag_next[1]", "u_rob.tag_next[3]"]
+reason = "revision B moves the sample output pins to the south edge's east half in the base's order, and ddr_arlen[3] only loses m_axis_tdata[127] as its neighbour in sign-off's edge order; the project's own pin check holds the order of the sample output and every other pin in place. The bank timers, ddr_arvalid, record_slot and tag_next[1] and [3] take their next state through the ECO's decomposition on the tag release, which the logic item can't follow; the equiv and rtl checks prove them"
