@@ -18,9 +18,12 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS) $(SYNTH_
 	  > $(SYNTH_DIR)/synth.log
 	cp $(SYNTH_DIR)/mseq.v $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+# The copy is compared by content on every run, so that a change of the
+# layout's constraints places the design again whatever the files' dates.
+.PHONY: layout-sdc
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) layout-sdc
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # LAYOUT STAGES
 floorplan: $(FLOORPLAN_DB)
