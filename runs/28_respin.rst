@@ -125,15 +125,29 @@ they cost). A repair that also cloned gates and moved cells, and one with area p
 seven times lower, both ended within 0.01 ns of it. The R channel's cone had been placed
 and sized for the base's 6.0 ns budget. The base's layout flow now reads revision B's
 functional constraints (7.3 ns on the DDR ports, 6.7 ns on the sample output), while
-synthesis and the base's sign-off keep the base's own. Revision B then ends at +0.366 ns
-in the flow and +0.399 ns by sign-off, and its decomposition takes 36 bank timer bits
+synthesis and the base's sign-off keep the base's own. Revision B then ended at +0.366 ns
+in the flow and +0.399 ns by sign-off, and its decomposition took 36 bank timer bits
 (55 on the base before, and 52 in release 1.2).
+
+Packed arrays
+-------------
+
+The first whole sign-off runs stopped at the RTL check (ERROR): sign-off reads the RTL
+with read_slang and maps memories to flops, and twelve arrays whose entries are written
+on the clocks of their own gates stayed memories (``$mem_v2``). The arrays are declared
+packed from commit 95b4988 on. Synthesis gives the same 30,283 cells and 11,416
+registers, but each array's registers now take one flat bit index, so every layout was
+built again. On that base no register input behind the R channel comes within 0.6 ns
+in revision B, the decomposition changes nothing, and revision B's flow ends at +0.629
+ns. Sign-off's frozen logic item then covers every register of revision B, and its
+exceptions keep only the sample output pins and ``ddr_arlen[3]`` (review row R6).
+Run 29 gives that layout's figures.
 
 Results
 -------
 
-Sign-off's clocks, slack, electrical and power checks on the final layouts (the
-``--only`` runs before the whole runs of run 29):
+Sign-off's clocks, slack, electrical and power checks on the layouts before the arrays
+were packed (below); run 29 gives the final layouts' figures:
 
 .. list-table::
    :header-rows: 1
