@@ -16,7 +16,9 @@ set before [cell_snapshot]
 hold_clock_tree 1
 global_route -start_incremental
 
-repair_design
+# Slew is repaired 10% inside its limit, because the routed wires of the
+# moved sample outputs came up to 5 ps over it at ss.
+repair_design -slew_margin 10
 if {[worst_slack_of_modes min] < 0.0} {
   repair_timing -hold -skip_pin_swap -skip_gate_cloning -skip_last_gasp -hold_margin 0.0
 }

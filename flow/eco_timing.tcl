@@ -20,6 +20,9 @@ set before [cell_snapshot]
 hold_clock_tree 1
 global_route -start_incremental
 
+# Slew and load on the extracted wires first: the moved sample outputs' long
+# routes came up to 0.04 ns over the 0.75 ns slew limit at ss.
+repair_design -slew_margin 10
 if {[worst_slack_of_modes max] < $setup_aim} {
   repair_timing -setup -sequence "sizeup,sizedown,buffer,unbuffer" -skip_pin_swap -skip_gate_cloning \
     -setup_margin $setup_aim

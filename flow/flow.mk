@@ -9,11 +9,15 @@ SYNTH_DIR := $(FLOW_WORK)/synth
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/mseq_func.sdc
 
-# The layout flow times the ports against revision B's budgets, which are
+# Placement is timed against the base's constraints, and every repair from the
+# clock tree on against revision B's (SDC_FILE in flow/config.mk), which are
 # tighter on the DDR ports and the sample output, so that the R channel's cone
-# is placed and sized for the ECO that builds revision B on this layout.
-# Synthesis and the base's sign-off, views and checks keep its own constraints.
-LAYOUT_SDC := constraints/mseq_revb_func.sdc
+# is sized for the ECO that builds revision B on this layout. Timed against
+# revision B's from placement on, the placer's own repair took the R channel's
+# first gate onto the ddr_rvalid port net, around its buffer, and revision B
+# still needed its decomposition. Synthesis and the base's sign-off, views and
+# checks keep the base's constraints.
+LAYOUT_SDC := constraints/mseq_func.sdc
 
 # A marker of the NUM_TAGS setting, so that a new setting synthesizes again.
 SYNTH_SETTING := $(SYNTH_DIR)/num_tags_$(NUM_TAGS)

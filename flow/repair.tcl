@@ -25,3 +25,24 @@ while {[llength $pending]} {
 }
 utl::info FLW 911 "scan_en tree: $stages buffers and inverters, largest fanout $largest"
 if {$largest > $fanout_limit} { utl::error FLW 912 "a net of the scan_en tree drives $largest loads" }
+
+# PORT BUFFERS
+# Timing repair may rebuild the logic behind an input and take its first gate
+# onto the port's own net, around the port buffer, which sign-off's electrical
+# check refuses (ddr_rvalid, once the layout was timed against revision B's
+# budgets). The net between each input port and its buffers is held.
+set held 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+  }
+  if {$buffered && [llength [$net getITerms]]} {
+    set_dont_touch [get_nets [$net getName]]
+    incr held
+  }
+}
+utl::info FLW 973 "$held input port nets held"

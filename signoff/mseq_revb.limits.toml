@@ -41,6 +41,5 @@ max = 5.0
 [frozen]
 start = "build/mseq/final.def"
 keep = ["logic", "clock_tree", "outline", "ports", "pins", "pin_order"]
-except = ["m_axis_*", "ddr_arlen[3]", "u_sched.bank_timer*", "u_sched.ddr_arvalid", "u_rob.record_slot*",
-          "u_rob.tag_next[1]", "u_rob.tag_next[3]"]
-reason = "revision B moves the sample output pins to the south edge's east half in the base's order, and ddr_arlen[3] only loses m_axis_tdata[127] as its neighbour in sign-off's edge order; the project's own pin check holds the order of the sample output and every other pin in place. The bank timers, ddr_arvalid, record_slot and tag_next[1] and [3] take their next state through the ECO's decomposition on the tag release, which the logic item can't follow; the equiv and rtl checks prove them"
+except = ["m_axis_*", "ddr_arlen[3]", "u_sched.bank_timer*"]
+reason = "revision B moves the sample output pins to the south edge's east half in the base's order, and ddr_arlen[3] only loses m_axis_tdata[127] as its neighbour in sign-off's edge order; the project's own pin check holds the order of the sample output and every other pin in place. The bank timers take their next state through the ECO's decomposition on the tag release, which the logic item can't follow; the equiv and rtl checks prove them"
