@@ -125,6 +125,26 @@ proc near_outline {box} {
 }
 proc via_layers {via} { list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] }
 
+# The shapes of a via on each of its metal layers, placed where the wire's
+# shape puts the via. The shape's box is their union, so the union of the
+# via's own boxes gives the offset.
+proc via_shapes {via box} {
+  set own {}
+  foreach via_box [$via getBoxes] {
+    set layer [$via_box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    lappend own [list [$layer getName] [box_of $via_box]]
+  }
+  set xs {}; set ys {}
+  foreach entry $own { lassign [lindex $entry 1] x1 y1 x2 y2; lappend xs $x1 $x2; lappend ys $y1 $y2 }
+  set dx [expr {[lindex $box 0] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[lindex $box 1] - [tcl::mathfunc::min {*}$ys]}]
+  lmap entry $own {
+    lassign [lindex $entry 1] x1 y1 x2 y2
+    list [lindex $entry 0] [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+  }
+}
+
 set shapes {}
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -142,7 +162,7 @@ foreach net [$block getNets] {
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getVia] }
-          foreach layer [via_layers $via] { lappend shapes [list $name $layer $box "wire"] }
+          foreach entry [via_shapes $via $box] { lappend shapes [list $name {*}$entry "wire"] }
         } else {
           lappend shapes [list $name [[$shape getTechLayer] getName] $box "wire"]
         }
