@@ -593,3 +593,29 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
        netlist was proved against the gated netlist before the compressor's gate was
        split. A direct proof of the two RTLs did not finish.
      - Runs 28 and 29, ``make sim``, ``make equiv``, ``make equiv-revb``
+   * - R30
+     - Sign-off's antenna check reads the met4 piece at an SRAM input pin as
+       unprotected where the router's own check finds the net's driver below it
+       (net10791, met4 side ratio 4995 against 400), so a layout that the flow passes
+       can fail sign-off.
+     - High
+     - The route stage writes the routed design, reads it with the open timer's antenna
+       check, and gives each pin that it finds violated a diode beside it, routed again
+       alone; it stops if any remains.
+     - Run 28, ``FLW-0970`` in the route log, sign-off's antenna check in run 29
+   * - R31
+     - Timing repair can take the first gate behind an input onto the port's own net,
+       around the port buffer, which sign-off's electrical check refuses
+       (``ddr_rvalid``).
+     - Medium
+     - The base is placed against its own constraints, and the net between each input
+       port and its buffers is held once buffered.
+     - Run 28, sign-off's electrical check in run 29
+   * - R32
+     - The copy of the layout constraints into the flow's results was made by date, so
+       a build that kept an older copy placed the design against other constraints than
+       a build from an empty folder.
+     - Medium
+     - The copy is compared by content on every run. The final layouts come from an
+       empty build folder in a clean clone.
+     - Run 29, the clone's final DEFs against the record runs'

@@ -92,7 +92,7 @@ met4 straps 1.6 um wide at a 27.14 um pitch in the standard-cell areas, and the 
 straps, which also drop onto the SRAMs' met4 rings. Signals use met1 to met4 only.
 
 Fed at all its met5 pin shapes, the block's own static drop on the sign-off workload is
-0.046% (0.82 mV) on the worse rail in both revisions, against the specification's 3% per rail. That is the block's share
+0.039% (0.70 mV) on the worse rail in both revisions (release 2.0), against the specification's 3% per rail. That is the block's share
 only: the chip grid's drop adds to it, so the chip can spend nearly all of the 3% above
 the block. The SRAMs are taken at 5 mW each, as the specification's limits take them.
 
@@ -114,19 +114,19 @@ the block's power. Figures in mW, from sign-off's power table (runs 26 and 29):
      - Revision B 2.0
    * - Flops
      - 37.2
-     - 14.1
+     - 14.0
      - 37.2
-     - 14.1
+     - 14.0
    * - Clock gates
      - 3.2
-     - 5.3
+     - 5.5
      - 3.2
-     - 5.3
+     - 5.5
    * - Clock tree buffers and inverters
      - 17.3
-     - 11.1
+     - 11.3
      - 17.3
-     - 11.1
+     - 11.3
    * - Hold buffers and other logic
      - 13.1
      - 10.2
@@ -144,9 +144,9 @@ the block's power. Figures in mW, from sign-off's power table (runs 26 and 29):
      - 50.0
    * - Total
      - 160.0
-     - 113.0
+     - 113.5
      - 160.8
-     - 113.9
+     - 114.4
 
 The SRAMs' share rests on the kit's typical-only view and the 5 mW figure, so the total
 is an estimate, and sign-off leaves glitch power out. The chip's own estimate should
@@ -178,8 +178,8 @@ handshake, through two-flop synchronizers in both directions.
 
 The top's budgets assume a ``core_clk`` insertion delay of 3.5 ns and a skew of 0.6 ns
 at ss. We measure insertion from the ``core_clk`` pin to the register and SRAM clock
-pins on the routed, extracted layout, without derates. The clock gates, 1,733 copies on
-``core_clk`` and 8 on ``cfg_clk`` in release 2.0, are nodes of the tree and are given
+pins on the routed, extracted layout, without derates. The clock gates, 1,826 copies on
+``core_clk`` and 9 on ``cfg_clk`` in release 2.0, are nodes of the tree and are given
 apart. The 20 SRAM clock pins each sit behind their port's gate. Both revisions have
 the same tree.
 
@@ -192,23 +192,24 @@ the same tree.
      - Earliest to latest (ns)
      - Clock gates (ns)
    * - ss_100C_1v60
-     - 3.529
-     - 0.341
-     - 3.359 to 3.699
-     - 3.036 to 3.282
+     - 3.576
+     - 0.420
+     - 3.411 to 3.832
+     - 3.033 to 3.288
    * - tt_025C_1v80
-     - 1.971
-     - 0.199
-     - 1.882 to 2.081
-     - 1.712 to 1.870
+     - 1.966
+     - 0.244
+     - 1.868 to 2.112
+     - 1.681 to 1.828
    * - ff_n40C_1v95
-     - 1.334
-     - 0.127
-     - 1.273 to 1.400
-     - 1.162 to 1.271
+     - 1.310
+     - 0.159
+     - 1.246 to 1.406
+     - 1.134 to 1.224
 
-``cfg_clk`` has a mean insertion of 1.253 ns at ss with a 0.124 ns window. Revision B
-keeps the tree cell for cell (run 29 gives its figures). Sign-off holds every register
+``cfg_clk`` has a mean insertion of 1.349 ns at ss with a 0.050 ns window. Revision B
+keeps the tree cell for cell; its wires around the moved pins give 3.575 ns and a 0.421
+ns window at ss. Sign-off holds every register
 clock pin to 150 ps of slew at tt, which the gate copies are sized for.
 
 Port budgets
@@ -262,9 +263,10 @@ Hand-off views).
 
 Every AXI and sample port is registered at the boundary. The one exception is the RLAST
 handshake: ``ddr_rvalid``, ``ddr_rlast`` and ``ddr_rid`` also name a freed read tag in the
-AR register, through a lookup of the tag's busy bit that ends at about 60 flops. In
-revision B the cone behind that lookup is decomposed, so that the tag release selects
-directly in front of 53 of those flops (run 21).
+AR register, through a lookup of the tag's busy bit that ends at about 60 flops. Up to
+release 1.3, revision B decomposed the cone behind that lookup, so that the tag release
+selected directly in front of 52 of those flops (run 21). From release 2.0 the base's
+layout is timed against revision B's budgets, and revision B needs no decomposition.
 
 Resets
 ------

@@ -438,13 +438,13 @@ Power grid
 - The block's supply pins are its met5 straps, where the chip grid lands.
 
 The grid is sized for the block's power on the workload at tt (section Power below),
-160 mW in release 1.3 and about 111 mW from release 2.0 on. At 160 mW that is 89 mA, or
+160 mW in release 1.3 and 113.5 mW in release 2.0. At 160 mW that is 89 mA, or
 12.3 mA/mm2 over the core. A met5 strap fed at both ends of a 2,900 um run with a 100 um
 band drops 1.23e-8 A/um2 x 100 um x (0.0285 ohm / 3.2 um) x 2,900^2 / 8 um2, about
 12 mV, or 0.6% of 1.8 V. The met4 straps and met1 rails add well under 1 mV at these
 pitches. This leaves most of the 3% per rail for the vias and for the chip grid above,
 since the drops of the two levels add. Sign-off feeds the grid at the met5 pins and
-reads 0.046% (release 1.3).
+reads 0.046% in release 1.3 and 0.039% in release 2.0.
 
 Power
 ~~~~~
@@ -510,16 +510,16 @@ its measure afterwards:
      - 1.3 to 2.0
    * - Flops, under gates of their own groups
      - 18.9, and up to 1.9 more behind the compressor
-     - 23.1
-     - 37.2 to 14.1
+     - 23.2
+     - 37.2 to 14.0
    * - Clock tree, fewer leaf sinks
      - 7.5
-     - 6.2
-     - 17.3 to 11.1
+     - 5.9
+     - 17.3 to 11.3
    * - Clock gates, larger copies
      - 1.2
-     - -2.0
-     - 3.2 to 5.3
+     - -2.3
+     - 3.2 to 5.5
    * - SRAMs, each port gated on its enable
      - 16.8
      - 16.9
@@ -530,13 +530,14 @@ its measure afterwards:
      - 13.1 to 10.2
    * - Total
      - 44.4
-     - 47.0
-     - 160.0 to 113.0
+     - 46.4
+     - 160.0 to 113.5
 
 The copies cost more than the estimate, which took copies of 16 flops within a small
-box: sign-off's clock-pin slew at tt (section Clock tree) needs 1,741 copies. The flops
+box: sign-off's clock-pin slew at tt (section Clock tree) needs 1,826 copies. The flops
 saved more, because every group of 16 bits or more with an enable has a gate, not only
-those that load in under half of the cycles. Revision B goes from 160.8 to 113.9 mW.
+those that load in under half of the cycles. Revision B goes from 160.8 to 114.4 mW
+(run 29).
 
 The specification's 50 mW for the SRAMs stays as it is. Power is measured by sign-off on
 the final layout, with activity from the netlist's own workload run and without glitch
@@ -558,7 +559,7 @@ the mean is lost in full on each of those paths, on setup one way and on hold th
 so the mean is held to 0.1 ns.
 
 A clock gate is a node of the tree, not an end point. Its clock pin leads its flops by
-the gate delay, about 0.43 ns at ss, so it is left out of the mean and the window and
+the gate delay, about 0.46 ns at ss, so it is left out of the mean and the window and
 reported on its own. The tree builder balances the lead.
 
 The tree is built as follows:
@@ -570,11 +571,11 @@ The tree is built as follows:
   but sign-off holds every register clock pin to 150 ps of slew at tt. Over 940 copies
   of a first gated layout an ``sdlclkp_4`` copy's edge at tt came to 18 ps, 6.8 ps a
   flop and 0.44 ps an um of half perimeter (R2 0.93), and the rule aims at 120 ps. The
-  flops of one gated group lie along their readers, so the rule takes 1,741 copies for
-  8,722 flops. Up to release 1.3 a copy drove at most four flops within 40 um, where
-  the gates saved nothing once their enables were high half the time. The copies lead
-  their flops by about 0.43 ns on the mean at ss, and the window stays at 0.341 ns
-  (run 28). A gate in front of an SRAM port sits at the port's clock pin.
+  flops of one gated group lie along their readers, so the rule takes 1,826 copies for
+  8,722 flops on the final base. Up to release 1.3 a copy drove at most four flops
+  within 40 um, where the gates saved nothing once their enables were high half the
+  time. The copies lead their flops by about 0.46 ns on the mean at ss, and the window
+  is 0.420 ns (run 29). A gate in front of an SRAM port sits at the port's clock pin.
 - Inverters (``inv_4`` to ``inv_16``) form the trunk and the branches, and clock buffers
   (``clkbuf_2`` to ``clkbuf_16``) drive the leaf clusters. A buffer stage costs about
   0.4 ns at ss and an inverter stage 0.2 to 0.3 ns.
@@ -734,7 +735,7 @@ it takes utilization from 45.76% to 45.89%, under the specification's 46%. The 1
 um2 left to 46% would have allowed 2.9%, but the tree and repair grow with every flop,
 and the known fix (below) needs a small part of four clusters. From release 2.0 the
 clock gates remove the hold multiplexers of the gated groups, and the final base comes
-to 45.44% with the same pool.
+to 45.50% with the same pool.
 
 Clusters follow the logic. Synthesis is flat, so only the registers keep their unit's
 name, and the clusters of a unit go by its core flops:
@@ -963,7 +964,9 @@ restarts from there.
        ``ddr_rid``) and the register inputs behind it with less than 0.6 ns that depend on
        the R channel only through it, among the registers that release 1.1 decomposed
        (the bank timers, ``ddr_arvalid``, ``record_slot``, ``tag_next[1]`` and ``[3]``),
-       so that sign-off's frozen exceptions do not grow. Their cone is copied once for each value of the late
+       so that sign-off's frozen exceptions do not grow. On the base of release 2.0,
+       which its flow times against revision B's budgets, no input comes within the
+       0.6 ns, and the step changes nothing. Otherwise their cone is copied once for each value of the late
        net, with the value propagated, and each input selects between its two copies by
        the late net. The old cone's gates that drive nothing are removed. New cells are
        legalized around the others and routed globally.

@@ -7,7 +7,7 @@ Each layout took about 3 min from synthesis to GDS and revision B's ECO about 1.
 (15 cores, the layout at 6 threads). Each attempt below was judged on the flow's own
 reports, the project's clock tree check and sign-off's clocks, slack, electrical and
 power checks (``signoff run ... --only``), before any whole sign-off. The final layouts
-come from the scripts of commit 846f0db; later commits change no script of the layout.
+come from the scripts of commit 0e4c8db; later commits change no script of the layout.
 
 Read band mouth
 ---------------
@@ -88,8 +88,8 @@ RTL. Their copies, each a leaf of the tree:
      - sign-off power 111.3 mW; sign-off clocks FAIL: 5,319 register clock pins over
        150 ps of slew at tt, 265 ps at worst
    * - 16 flops, 235 um of half perimeter plus 16 um a flop
-     - 1,765 (1,741 on the final base)
-     - 0.384, then 0.341
+     - 1,765 (1,826 on the final base)
+     - 0.384, then 0.341 (0.420 on the final base)
      - sign-off clocks PASS
 
 The third rule comes from the second layout: over its 940 copies the slew at tt was 18 ps
@@ -129,25 +129,44 @@ synthesis and the base's sign-off keep the base's own. Revision B then ended at 
 in the flow and +0.399 ns by sign-off, and its decomposition took 36 bank timer bits
 (55 on the base before, and 52 in release 1.2).
 
-Packed arrays
--------------
+Packed arrays and the final build
+---------------------------------
 
 The first whole sign-off runs stopped at the RTL check (ERROR): sign-off reads the RTL
 with read_slang and maps memories to flops, and twelve arrays whose entries are written
 on the clocks of their own gates stayed memories (``$mem_v2``). The arrays are declared
 packed from commit 95b4988 on. Synthesis gives the same 30,283 cells and 11,416
 registers, but each array's registers now take one flat bit index, so every layout was
-built again. On that base no register input behind the R channel comes within 0.6 ns
-in revision B, the decomposition changes nothing, and revision B's flow ends at +0.629
-ns. Sign-off's frozen logic item then covers every register of revision B, and its
-exceptions keep only the sample output pins and ``ddr_arlen[3]`` (review row R6).
-Run 29 gives that layout's figures.
+built again, and three more faults showed on the way:
+
+- The copy of the layout constraints into the flow's results was made by date. The
+  builds above had kept the base's constraints for placement, while the repairs from the
+  clock tree on read revision B's. A build from an empty folder, which placed against
+  revision B's as well, gave a different layout. The copy is now compared by content.
+- Placed against revision B's constraints, the placer's own repair took the R channel's
+  first gate onto the ``ddr_rvalid`` port net, around its buffer, which sign-off's
+  electrical check refused (``port_buffers``), and revision B decomposed 52 registers.
+  Placement is now timed against the base's constraints on purpose, the repairs after
+  the tree against revision B's, and the input port nets are held once buffered.
+- Sign-off's antenna check failed on one net (net10791 at ``u_rob.u_ram[2]`` addr1[1],
+  met4 side ratio 4995 against 400), where the router's check passed it. The route stage
+  now reads the routed design with the open timer's check and puts a diode beside any
+  pin that it finds violated (none on the final layouts).
+- Revision B's moved sample outputs came up to 0.04 ns over the 0.75 ns slew limit at
+  ss. Its repairs of slew now keep 10% inside the limit, before and after routing.
+
+On the final base revision B's ECO decomposes 6 bank timer bits (``bank_timer[4][0]`` to
+``[4][4]`` and ``[7][3]``), the only registers that its frozen exceptions name. Release
+1.2 decomposed 52 registers of the same kinds; the base's repairs against revision B's
+budgets leave the R channel's other register inputs with more than the 0.6 ns margin.
+Revision B's flow ends at +0.485 ns and the base's at +0.68 ns against revision B's
+budgets. Run 29 gives the sign-off figures of these layouts.
 
 Results
 -------
 
 Sign-off's clocks, slack, electrical and power checks on the layouts before the arrays
-were packed (below); run 29 gives the final layouts' figures:
+were packed (above); run 29 gives the final layouts' figures:
 
 .. list-table::
    :header-rows: 1
