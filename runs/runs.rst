@@ -399,3 +399,63 @@ without taps and macros.
      - 0 (sign-off)
      - 0.608
      - base placement
+   * - `27 <27_power_breakdown.rst>`_ power breakdown of release 1.3
+     - c41ffd7
+     - no layout (release 1.3's sign-off run read again)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.605
+     - 46.07% (release 1.3)
+   * - `28 <28_respin.rst>`_ gated RTL, slew-sized gate copies, base
+     - c039a3a
+     - GDS, sign-off subset
+     - +1.110 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - not measured
+     - not run
+     - not measured
+     - not measured
+   * - `28 <28_respin.rst>`_ base repaired on revision B's budgets, base
+     - 1db6697
+     - GDS, sign-off subset
+     - +0.949 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0 at the west mouth (make congestion)
+     - not run
+     - 0.560
+     - 45.44%
+   * - `28 <28_respin.rst>`_ base repaired on revision B's budgets, revision B
+     - 1db6697
+     - GDS, sign-off subset
+     - +0.399 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 0 at the west mouth (make congestion)
+     - not run
+     - not measured
+     - base placement
+   * - `29 <29_release_2_0.rst>`_ make signoff and release, base
+     - 4df3091
+     - sign-off, SIGNOFF PASS; --release SIGNOFF PASS
+     - +0.681
+     - 0
+     - +0.118
+     - 0 at the west mouth (4 edges elsewhere)
+     - 0 (sign-off)
+     - 0.564
+     - 45.50% (final layout)
+   * - `29 <29_release_2_0.rst>`_ make signoff and release, revision B
+     - 4df3091
+     - sign-off, SIGNOFF PASS; --release SIGNOFF PASS
+     - +0.496
+     - 0
+     - +0.118
+     - 0 at the west mouth (3 edges elsewhere)
+     - 0 (sign-off)
+     - 0.566
+     - base placement
