@@ -114,17 +114,19 @@ $(SIM_DIR)/poppy_wrap/%.pass: $(POPPY_WRAP_FILES)
 # GATE-LEVEL RUNS
 # The bench on a flat netlist (GATE_NETLIST) in Poppy with the kit's cell
 # models, results in $(SIM_DIR)/gate/GATE_NAME. sim-gate makes the runs of
-# GATE_RUNS and sim-gate-wrap those of GATE_WRAP_RUNS, and each needs BENCH
-# PASS. The wrap runs read a deposit include that scripts/netlist_deposit.py
+# GATE_RUNS and sim-gate-wrap those of GATE_WRAP_RUNS, every bench run by
+# default, and each needs BENCH PASS. The reset run starts the netlist from
+# random two-state values, as it starts the RTL. Each run's wall time goes
+# into a .seconds file beside its log, and sim-gate-times lists them. The wrap runs read a deposit include that scripts/netlist_deposit.py
 # writes from the bench's own for the netlist's flops, and which stands ahead
 # of tb/ on the include path. sim-gate-deposit-case renames one flop of a
 # preset register and expects the include to be refused.
 GATE_NAME ?=
-GATE_RUNS ?= workload
-GATE_WRAP_RUNS ?= burst_wrap
+GATE_RUNS ?= $(RUN_NAMES) $(EXTRA_RUN_NAMES)
+GATE_WRAP_RUNS ?= $(WRAP_RUN_NAMES)
 GATE_DIR := $(SIM_DIR)/gate/$(GATE_NAME)
 GATE_DEPOSIT_CASE := tests/cases/deposit_bit_missing.sed
-GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-deposit-case sim-gate-verilator sim-gate-states \
+GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-deposit-case sim-gate-times sim-gate-verilator sim-gate-states \
   sim-gate-states-case
 
 # The output stepper's ring and lap are unread, so synthesis removes them.
@@ -139,12 +141,13 @@ endif
 GATE_FILE_LIST = printf '%s\n' $(2) -DFUNCTIONAL -DUNIT_DELAY= $(1) $(GATE_NETLIST) $(BENCH_FILES) $(KIT_MODELS) \
   $(addprefix '-v ',$(KIT_CELLS)) > $@
 GATE_RUN = poppy sim -f $(1) --top mseq_tb --seed 1 --threads 4 --build-threads 4 -nospecify --cache $(dir $(1))cache \
-  $(RUN_$*) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1
+  $(POPPY_START_$*) $(RUN_$*) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1
 GATE_DEPOSIT = python3 scripts/netlist_deposit.py tb/mseq_tb_deposit.svh $(1) $(2) $(addprefix --unused ,$(GATE_UNUSED))
 
 define GATE_PASS
-	rm -f $@
-	$(call GATE_RUN,$<,$(@:.pass=.log))
+	rm -f $@ $(@:.pass=.seconds)
+	start=$$(date +%s%N); status=0; $(call GATE_RUN,$<,$(@:.pass=.log)) || status=$$?; \
+	  echo $$(( $$(date +%s%N) - start )) | awk '{ printf "%.1f\n", $$1 / 1e9 }' > $(@:.pass=.seconds); exit $$status
 	@$(call SIM_VERDICT,$(@:.pass=.log))
 	touch $@
 endef
@@ -179,6 +182,21 @@ $(GATE_DIR)/deposit_case/pass: $(GATE_NETLIST) $(GATE_DEPOSIT_CASE) $(GATE_DEPOS
 	! $(call GATE_DEPOSIT,$(@D)/netlist.v,$(@D)/mseq_tb_deposit.svh) > $(@D)/deposit.log 2>&1
 	diff $(@D)/deposit.log $(GATE_DEPOSIT_CASE:.sed=.expected)
 	touch $@
+
+# One line a run: bench or wrap, run, seconds, and pass where the run passed.
+.PHONY: sim-gate-times
+sim-gate-times: $(addprefix $(GATE_DIR)/bench/,$(addsuffix .pass,$(GATE_RUNS))) \
+  $(addprefix $(GATE_DIR)/wrap/,$(addsuffix .pass,$(GATE_WRAP_RUNS)))
+	@printf 'netlist\tkind\trun\tseconds\tresult\n' > $(GATE_DIR)/times.tsv
+	@for kind in bench wrap; do \
+	  if [ $$kind = bench ]; then runs="$(GATE_RUNS)"; else runs="$(GATE_WRAP_RUNS)"; fi; \
+	  for run in $$runs; do \
+	    test -f $(GATE_DIR)/$$kind/$$run.seconds || { echo "no time for $$kind/$$run"; exit 1; }; \
+	    result=$$(test -f $(GATE_DIR)/$$kind/$$run.pass && echo pass || echo fail); \
+	    printf '%s\t%s\t%s\t%s\t%s\n' $(GATE_NAME) $$kind $$run $$(cat $(GATE_DIR)/$$kind/$$run.seconds) $$result; \
+	  done; \
+	done >> $(GATE_DIR)/times.tsv
+	@cat $(GATE_DIR)/times.tsv
 
 # GATE-LEVEL RUNS IN VERILATOR
 # The netlist bench built as the RTL bench, with the netlist in place of rtl/,
