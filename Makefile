@@ -70,8 +70,8 @@ signoff:
 	$(MAKE) check-clock-tree check-notch-pins check-view-sdc-case check-models check-models-case
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
 	$(MAKE) check-revb congestion
-	$(MAKE) sim-gate sim-gate-wrap sim-gate-deposit-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
-	$(MAKE) sim-gate sim-gate-wrap GATE_NETLIST=$(REVB_NETLIST) GATE_NAME=revb
+	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-deposit-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
+	$(MAKE) sim-gate sim-gate-wrap sim-gate-times GATE_NETLIST=$(REVB_NETLIST) GATE_NAME=revb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq || status=1; \
 	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq_revb || status=1; \
