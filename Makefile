@@ -17,7 +17,8 @@ include tools/eco.mk
 include tools/views.mk
 include tools/models.mk
 
-.PHONY: help ci lock bench bench-ci early model model-case signoff views clean
+.PHONY: help ci lock bench bench-ci early model model-case signoff views clean check-gated-branches \
+  check-gated-branches-case
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -39,10 +40,12 @@ help:
 	@echo "make check-notch-pins  the notch pins in the final DEF and the LEF abstract"
 	@echo "make enable-census     every register group's load enable and its duty in the workload run"
 	@echo "make power-breakdown   sign-off's power of POWER_RUN by unit and class, with gating estimates"
+	@echo "make check-gated-branches       the branches that sign-off's coverage leaves out, proved unreachable"
+	@echo "make check-gated-branches-case  a narrowed gate enable, which must fail"
 
 # LANDING CHECKS
 ci: bench-ci sim-wrap sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
-  scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case
+  scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case check-gated-branches check-gated-branches-case
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock
@@ -162,4 +165,44 @@ $(POWER_CASE_DIR)/power_row_bad.pass: tests/cases/power_row_bad.sed tests/cases/
 	sed -f $< $(POWER_RUN)/power/instances.tsv > $(@:.pass=)/power/instances.tsv
 	! python3 scripts/power_breakdown.py $(@:.pass=) > /dev/null 2> $(@:.pass=.log)
 	grep -qF -f tests/cases/power_row_bad.expected $(@:.pass=.log)
+	touch $@
+
+# GATED BRANCHES
+# The hold arm of a register group whose clock gate opens only on the group's
+# load condition is never taken, and sign-off's coverage leaves such branches
+# out. For each branch of GATED_BRANCHES, scripts/gated_branches.py adds
+# assertions after its process in a copy of the RTL, and Yosys proves them over
+# every state with scan_en and test_mode low: on the path to the branch's if,
+# its condition equals the gate's enable and the gate's scan enable is low.
+# The test mode bypass of the reset synchronizers is proved held in the same
+# way. Every exclusion whose reason names this target must match exactly one
+# line of its module, a proved one, in both sign-off configurations. The edge
+# that the gate cell passes is proved apart, with the equivalence check.
+GATED_DIR := $(BUILD)/gated_branches
+GATED_BRANCHES := rtl/mseq_cfg_port.sv:80 rtl/mseq_compress.sv:116 rtl/mseq_regs.sv:186 rtl/mseq_regs.sv:194 \
+  rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:296 rtl/mseq_sched.sv:347 rtl/mseq_stepper.sv:78 rtl/mseq_stepper.sv:87 \
+  rtl/mseq_stepper.sv:327 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
+  rtl/mseq_wstage.sv:249 rtl/mseq_reset_sync.sv:33
+GATED_CASE := tests/cases/gated_branch_narrowed.patch
+GATED_PROOF = python3 scripts/gated_branches.py $(1) $(GATED_BRANCHES) --files design.json \
+  --cells scripts/enable_census_cells.sv --num-tags $(NUM_TAGS)
+
+check-gated-branches: $(GATED_DIR)/pass
+check-gated-branches-case: $(GATED_DIR)/case/pass
+
+$(GATED_DIR)/pass: $(RTL_FILES) scripts/gated_branches.py scripts/enable_census_cells.sv $(SIGNOFF_CONFIG) \
+  $(REVB_SIGNOFF_CONFIG)
+	rm -rf $(@D)/proof && mkdir -p $(@D)
+	$(call GATED_PROOF,$(@D)/proof) --config $(SIGNOFF_CONFIG) --config $(REVB_SIGNOFF_CONFIG) > $(@D)/proof.log \
+	  || { grep FAIL $(@D)/proof.log; exit 1; }
+	touch $@
+
+# The case narrows the enable of the write completion gate to its drain term,
+# and the proof of wstage line 155 must fail while the other branches pass.
+$(GATED_DIR)/case/pass: $(GATED_CASE) $(GATED_CASE:.patch=.expected) $(RTL_FILES) scripts/gated_branches.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $<
+	! $(call GATED_PROOF,$(@D)/proof) --source $(@D) > $(@D)/proof.log
+	grep '^FAIL' $(@D)/proof.log | cut -d' ' -f1-2 | diff - $(GATED_CASE:.patch=.expected)
 	touch $@
