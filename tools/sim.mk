@@ -36,6 +36,12 @@ EXTRA_RUN_NAMES := tag_limit tag_shortfall
 RUN_tag_limit := +test=tag_limit +seed=15
 RUN_tag_shortfall := +test=tag_shortfall +seed=16
 
+# A run at the tag limit that holds back one B and then the last beat of
+# every burst, outside design.json for lack of a thirteenth run. CI runs it
+# in Verilator (sim-held).
+HELD_RUN_NAMES := held_responses
+RUN_held_responses := +test=held_responses +seed=17
+
 WRAP_RUN_NAMES := timeline_wrap burst_wrap
 RUN_timeline_wrap := +test=timeline_wrap +seed=13
 RUN_burst_wrap := +test=burst_wrap +seed=14
@@ -45,7 +51,7 @@ POPPY_START_reset_random := --two-state=random:8 --two-state-module mseq
 
 SIM_VERDICT = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) || { echo "FAIL $(1)"; grep -m 5 ERROR $(1); exit 1; }
 
-.PHONY: sim sim-verilator sim-poppy sim-wrap
+.PHONY: sim sim-verilator sim-poppy sim-wrap sim-held
 sim: sim-verilator sim-poppy
 
 # VERILATOR
@@ -55,10 +61,12 @@ VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
   -DUNIT_DELAY= $(1) --x-initial unique --x-assign unique -j 4 -Itb --top-module mseq_tb -Mdir $(@D) -o Vmseq_tb \
   $(or $(2),$(RTL_FILES)) $(BENCH_FILES) $(KIT_MODELS) $(addprefix -v ,$(KIT_CELLS))
 
-sim-verilator: $(addprefix $(SIM_DIR)/verilator/,$(addsuffix .pass,$(RUN_NAMES) $(EXTRA_RUN_NAMES))) \
+sim-verilator: $(addprefix $(SIM_DIR)/verilator/,$(addsuffix .pass,$(RUN_NAMES) $(EXTRA_RUN_NAMES) $(HELD_RUN_NAMES))) \
   $(addprefix $(SIM_DIR)/verilator_wrap/,$(addsuffix .pass,$(WRAP_RUN_NAMES)))
 
 sim-wrap: $(addprefix $(SIM_DIR)/verilator_wrap/,$(addsuffix .pass,$(WRAP_RUN_NAMES)))
+
+sim-held: $(addprefix $(SIM_DIR)/verilator/,$(addsuffix .pass,$(HELD_RUN_NAMES)))
 
 $(VERILATOR_BENCH): $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
 	mkdir -p $(SIM_DIR)/verilator
@@ -88,7 +96,7 @@ POPPY_FILE_LIST = printf '%s\n' +incdir+tb -DFUNCTIONAL -DUNIT_DELAY= $(1) $(RTL
 POPPY_RUN = poppy sim -f $(1) --top mseq_tb --seed 1 --threads 1 --build-threads 4 --cache $(dir $(1))cache \
   $(POPPY_START_$*) $(RUN_$*) +period_ns=$(CORE_PERIOD_NS) > $(@:.pass=.log) 2>&1
 
-sim-poppy: $(addprefix $(SIM_DIR)/poppy/,$(addsuffix .pass,$(RUN_NAMES) $(EXTRA_RUN_NAMES))) \
+sim-poppy: $(addprefix $(SIM_DIR)/poppy/,$(addsuffix .pass,$(RUN_NAMES) $(EXTRA_RUN_NAMES) $(HELD_RUN_NAMES))) \
   $(addprefix $(SIM_DIR)/poppy_wrap/,$(addsuffix .pass,$(WRAP_RUN_NAMES)))
 
 $(POPPY_FILES): $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
@@ -122,7 +130,7 @@ $(SIM_DIR)/poppy_wrap/%.pass: $(POPPY_WRAP_FILES)
 # of tb/ on the include path. sim-gate-deposit-case renames one flop of a
 # preset register and expects the include to be refused.
 GATE_NAME ?=
-GATE_RUNS ?= $(RUN_NAMES) $(EXTRA_RUN_NAMES)
+GATE_RUNS ?= $(RUN_NAMES) $(EXTRA_RUN_NAMES) $(HELD_RUN_NAMES)
 GATE_WRAP_RUNS ?= $(WRAP_RUN_NAMES)
 GATE_DIR := $(SIM_DIR)/gate/$(GATE_NAME)
 GATE_DEPOSIT_CASE := tests/cases/deposit_bit_missing.sed
@@ -325,7 +333,7 @@ $(MODELS_CASE_DIR)/%.pass: $(MODELS_CASE_DIR)/%/case tests/cases/kit_models_%.ex
 # edge of a reset pin that a class method writes and is reset only at the
 # next clock edge. The case is built and run with the options of that
 # simulation, and both lines of the expected result must appear. The bench
-# drives its reset pins from a module process for this reason.
+# drives its reset pins and test_mode from module processes for this reason.
 GATED_RESET_CASE := tests/cases/gated_reset_edge.sv
 GATED_RESET_DIR := $(SIM_DIR)/gated_reset_case
 
@@ -344,14 +352,26 @@ $(GATED_RESET_DIR)/pass: $(GATED_RESET_CASE) $(GATED_RESET_CASE:.sv=.expected)
 	touch $@
 
 # BENCH CASES
-# Each patch breaks a copy of the RTL, and edge_cases at its usual seed must
+# Each patch breaks a copy of the RTL, and a bench run at its usual seed must
 # end in BENCH FAIL with every line of the expected result among its errors.
+# The run is edge_cases unless BENCH_CASE_RUN_<case> names another.
 # ar_read_not_due loads a read into the AR register before its write has
-# completed. The bench does not catch it, so it stays in as a known miss:
-# sim-bench-cases fails on it, and CI runs the other cases.
-BENCH_CASES := issue_aw_with_ar tag_offered_early ar_read_not_due
-BENCH_CASE_MISSES := ar_read_not_due
+# completed, and write_bank_any holds every bank, not only its own, while a
+# read waits for a tag. seg_readback_no_reset and capture_valid_no_reset take
+# the reset away from the read-back strobe and from the aligner's capture
+# flag, as two of sign-off's mutants do. Only a test-mode core reset between
+# two edges can show either, and run resets gives one. No port shows the
+# capture flag even then. A case that the bench does not catch stays in as a
+# known miss in BENCH_CASE_MISSES: sim-bench-cases fails on it, and CI runs
+# the other cases.
+BENCH_CASES := issue_aw_with_ar tag_offered_early ar_read_not_due write_bank_any seg_readback_no_reset \
+  capture_valid_no_reset
+BENCH_CASE_MISSES := capture_valid_no_reset
 BENCH_CASE_DIR := $(SIM_DIR)/bench_cases
+BENCH_CASE_RUN_ar_read_not_due := held_responses
+BENCH_CASE_RUN_write_bank_any := held_responses
+BENCH_CASE_RUN_seg_readback_no_reset := resets
+BENCH_CASE_RUN_capture_valid_no_reset := resets
 
 .PHONY: sim-bench-cases sim-bench-cases-caught
 .PRECIOUS: $(BENCH_CASE_DIR)/%/obj/Vmseq_tb
@@ -368,7 +388,7 @@ $(BENCH_CASE_DIR)/%/obj/Vmseq_tb: tests/cases/%.patch $(RTL_FILES) $(BENCH_FILES
 # The verdict comes from the log alone, so a run that stops early fails here.
 $(BENCH_CASE_DIR)/%.pass: $(BENCH_CASE_DIR)/%/obj/Vmseq_tb tests/cases/%.expected
 	rm -f $@
-	$< +verilator+seed+1 $(RUN_edge_cases) +period_ns=$(CORE_PERIOD_NS) > $(@:.pass=.log) 2>&1 || true
+	$< +verilator+seed+1 $(RUN_$(or $(BENCH_CASE_RUN_$*),edge_cases)) +period_ns=$(CORE_PERIOD_NS) > $(@:.pass=.log) 2>&1 || true
 	grep -qx 'BENCH FAIL' $(@:.pass=.log)
 	grep '^ERROR' $(@:.pass=.log) | grep -oFf tests/cases/$*.expected | sort -u | diff - <(sort -u tests/cases/$*.expected)
 	touch $@
