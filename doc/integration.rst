@@ -273,10 +273,14 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Both are asserted and
 released synchronously to ``core_clk`` inside the block. ``cfg_rst_n`` also clears the
-``cfg_clk`` flops at once and is released there through a synchronizer. Each reset must
-be held for at least 8 ``cfg_clk`` cycles (320 ns), alone or together, with both clocks
-running. The specification's section Resets gives what each reset clears and what the
-ports do meanwhile. ``test_mode`` takes every reset straight from its pin for scan.
+``cfg_clk`` flops at once and is released there through a synchronizer. With
+``test_mode`` low, each reset must be held for at least 8 ``cfg_clk`` cycles (320 ns),
+alone or together, with both clocks running. The specification's section Resets gives
+what each reset clears and what the ports do meanwhile.
+
+``test_mode`` takes every reset straight from its pin for scan. Each reset then acts at
+once, with no minimum length and no clock edge needed, so a scan tester may pulse it
+between two edges.
 
 Scan
 ----

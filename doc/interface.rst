@@ -882,8 +882,14 @@ Resets
 
 Both resets are asserted and released synchronously to ``core_clk`` for the flops on
 ``core_clk``, through two-flop synchronizers. On ``cfg_clk`` flops, ``cfg_rst_n`` asserts
-at once and is released through a two-flop synchronizer. ``test_mode`` bypasses the
-synchronizers. Both clocks must run while either reset is asserted.
+at once and is released through a two-flop synchronizer. With ``test_mode`` low, both
+clocks must run while either reset is asserted.
+
+``test_mode`` bypasses the synchronizers. With it high, each reset acts at once from its
+pin on every flop that it clears, and needs no minimum length and no clock edge. A pulse
+that falls and rises between two clock edges clears them all. The synchronizers still
+follow the pins, so a reset that ends less than two edges of their clock before
+``test_mode`` falls can last until the second edge.
 
 .. list-table::
    :header-rows: 1
@@ -896,8 +902,10 @@ synchronizers. Both clocks must run while either reset is asserted.
      - Every core register, the timeline, burst, request and lap counters, tags, slots,
        the request queue, staging, the segment FIFO, the table's valid bits, CTRL, STATUS
        and the configuration registers. The table and DRAM contents are kept.
-     - The register port and the core half of the handshake (request synchronizer,
-       acknowledge and read-data hold register). Registers and the core keep running.
+     - The register port and the core half of the handshake (request synchronizer and
+       acknowledge). The core's read-data hold register is not cleared, because every
+       access loads it on the edge at which its acknowledge rises. Registers and the
+       core keep running.
    * - Ports during reset
      - ``s_axis_tready``, ``m_axis_tvalid`` and every AXI valid and ready output are 0.
        A register request is not acknowledged until the core is out of reset.
@@ -916,8 +924,9 @@ synchronizers. Both clocks must run while either reset is asserted.
 reset with it, since outstanding transactions are forgotten. A response that arrives
 after the reset is treated as unexpected (R_PROTOCOL, or ignored for B).
 
-Each reset must be held for at least 8 ``cfg_clk`` cycles (320 ns). The longest chain that
-a reset must clear is the core half of the register handshake. ``cfg_rst_n`` reaches it
+With ``test_mode`` low, each reset must be held for at least 8 ``cfg_clk`` cycles
+(320 ns). The longest chain that a reset must clear is the core half of the register
+handshake. ``cfg_rst_n`` reaches it
 through a two-flop synchronizer and clears it one edge later, 3 ``core_clk`` cycles, which
 is 120 ns with ``core_clk`` at its 25 MHz shift rate. The acknowledge that was in flight
 then needs one handshake phase to leave the port side, two synchronizer flops and the
