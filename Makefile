@@ -16,6 +16,7 @@ include tools/env.mk
 include tools/eco.mk
 include tools/views.mk
 include tools/models.mk
+include tools/equiv_rtl13.mk
 
 .PHONY: help ci lock bench bench-ci early model model-case signoff views clean check-gated-branches \
   check-gated-branches-case
@@ -27,6 +28,9 @@ help:
 	@echo "make model-case  a broken pipeline model, which must fail"
 	@echo "make place       synthesis, floorplan and placement"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
+	@echo "make equiv-rtl13        the present RTL against release 1.3's, unit by unit"
+	@echo "make equiv-rtl13-cases  two broken clock and SRAM enables and a gate without latch, which must fail"
+	@echo "make equiv-rtl13-mutant the SRAM port 1 chip select tied low against the present RTL"
 	@echo "make early       sign-off's early check on the placed design"
 	@echo "make final       the base revision to GDS"
 	@echo "make revb        revision B, the ECO on the base's routed database, to GDS"
@@ -44,8 +48,9 @@ help:
 	@echo "make check-gated-branches-case  a narrowed gate enable, which must fail"
 
 # LANDING CHECKS
-ci: bench-ci sim-wrap sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
-  scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case check-gated-branches check-gated-branches-case
+ci: bench-ci sim-wrap sim-held sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
+  scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case check-gated-branches check-gated-branches-case \
+  equiv-rtl13 equiv-rtl13-cases
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock
@@ -65,7 +70,8 @@ early: $(PLACE_DEF)
 # sign-off command on each. Revision B is signed off even if the base fails.
 signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
-	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate
+	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate $(BUILD)/equiv_rtl13 \
+	  $(BUILD)/gated_branches
 	$(MAKE) final
 	$(MAKE) revb
 	$(MAKE) views
@@ -73,6 +79,7 @@ signoff:
 	$(MAKE) check-clock-tree check-notch-pins check-view-sdc-case check-models check-models-case
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
 	$(MAKE) check-revb congestion
+	$(MAKE) equiv-rtl13 equiv-rtl13-cases equiv-rtl13-mutant check-gated-branches check-gated-branches-case
 	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-deposit-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
 	$(MAKE) sim-gate sim-gate-wrap sim-gate-times GATE_NETLIST=$(REVB_NETLIST) GATE_NAME=revb
 	status=0; \
@@ -174,15 +181,14 @@ $(POWER_CASE_DIR)/power_row_bad.pass: tests/cases/power_row_bad.sed tests/cases/
 # assertions after its process in a copy of the RTL, and Yosys proves them over
 # every state with scan_en and test_mode low: on the path to the branch's if,
 # its condition equals the gate's enable and the gate's scan enable is low.
-# The test mode bypass of the reset synchronizers is proved held in the same
-# way. Every exclusion whose reason names this target must match exactly one
+# Every exclusion whose reason names this target must match exactly one
 # line of its module, a proved one, in both sign-off configurations. The edge
 # that the gate cell passes is proved apart, with the equivalence check.
 GATED_DIR := $(BUILD)/gated_branches
 GATED_BRANCHES := rtl/mseq_cfg_port.sv:80 rtl/mseq_compress.sv:116 rtl/mseq_regs.sv:186 rtl/mseq_regs.sv:194 \
   rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:296 rtl/mseq_sched.sv:347 rtl/mseq_stepper.sv:78 rtl/mseq_stepper.sv:87 \
   rtl/mseq_stepper.sv:327 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
-  rtl/mseq_wstage.sv:249 rtl/mseq_reset_sync.sv:33
+  rtl/mseq_wstage.sv:249
 GATED_CASE := tests/cases/gated_branch_narrowed.patch
 GATED_PROOF = python3 scripts/gated_branches.py $(1) $(GATED_BRANCHES) --files design.json \
   --cells scripts/enable_census_cells.sv --num-tags $(NUM_TAGS)

@@ -117,69 +117,64 @@ plusargs = ["+test=tag_limit +seed=15", "+test=tag_shortfall +seed=16"]
 [[coverage.exclude]]
 module = "mseq_cfg_port"
 text = ["end else if (read_load) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_compress"
 text = ["end else if (burst_done) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_regs"
 text = ["end else if (write_ring_base) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_regs"
 text = ["end else if (write_ring_bursts) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_regs"
 text = ["end else if (readback_valid) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_sched"
 text = ["end else if (read_issue) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_stepper"
 text = ["if (beat_phase == 5'd23) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_stepper"
 text = ["end else if (request_first || request_second) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_wstage"
 text = ["end else if (burst_start) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_wstage"
 text = ["end else if (burst_admit) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_wstage"
 text = ["end else if (drop_first) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_wstage"
 text = ["end else if (b_done) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
 module = "mseq_wstage"
 text = ["end else if (aw_issue) begin"]
-reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell's proof in the equivalence check shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
-
-[[coverage.exclude]]
-module = "mseq_reset_sync"
-text = ["assign reset_out_n = test_mode ? reset_in_n : synced;"]
-reason = "test_mode is held low in functional mode, where the bypass arm is never selected (make check-gated-branches), and the scan checks cover test mode"
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
