@@ -8,12 +8,14 @@ fixes. Rows P1 to P13 come from the plan review (P13 was not taken), S1 to S6 fr
 second review, and A1 and A2 were found while the interface document was derived. Rows
 C1 to C10 come from the closure of the base revision: a review of the tag release that
 fixed A2, the protocol model, and bench runs written from the specification. Rows R1 to
-R6 come from the review of release 1.0, R7 to R13 from that of release 1.1, and R14 to
-R20 from that of release 1.2 and the work on release 1.3.
+R6 come from the review of release 1.0, R7 to R13 from that of release 1.1, R14 to
+R20 from that of release 1.2 and the work on release 1.3, R21 to R32 from that of
+release 1.3 and the work on release 2.0, and R33 to R41 from the work on release 2.1.
 
 Testbench runs are named as the testbench names them (workload, limit_jumps,
 boundaries, delay_limits, errors, overflow, table, resets, reset_random, register,
-enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap).
+enables, edge_cases, and tag_limit, tag_shortfall, held_responses, timeline_wrap and
+burst_wrap).
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +274,8 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - None. Each flop takes an input that is itself reset, so it differs from the
        design only in the cycle after the core reset asserts, and that value is
        overwritten before anything reads it. The resets stay.
-     - The reasoning stands beside bench run reset_random.
+     - The reasoning stands beside bench run resets. Release 2.1 found it wrong for
+       ``capture_valid`` and catches ``seg_readback`` (row R36).
    * - C6
      - A tag whose RLAST comes while no read waits is offered by the registered offer one
        cycle later than the busy bit shows, so a read that becomes ready in the next cycle
@@ -556,7 +559,7 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - Open. The bench is locked in this release, so no test was added. The SRAM
        ports' chip select, which now duplicates the port's clock gate outside shift
        mode, gives a third survivor (``port1_enable`` stuck) where sign-off's draw
-       falls on it.
+       falls on it. Release 2.1 answers these in rows R35 to R38.
      - Sign-off's mutants check, run 29
    * - R26
      - The plan put a partial placement blockage at 60% over the notch corner, which
@@ -619,3 +622,97 @@ enables, edge_cases, and tag_limit, tag_shortfall, timeline_wrap and burst_wrap)
      - The copy is compared by content on every run. The final layouts come from an
        empty build folder in a clean clone.
      - Run 29, the clone's final DEFs against the record runs'
+   * - R33
+     - Release 2.0 changed the RTL after freeze (row R29), and no decided proof showed
+       it equal to release 1.3's RTL; a single job on the whole design did not finish.
+     - High
+     - ``make equiv-rtl13`` proves release 1.3's RTL (407a5c7) against the present RTL
+       unit by unit, every register paired by name, every ``mseq_clock_gate`` read as
+       the load enable of its flops, the SRAMs as a cycle model that holds read data
+       while a port is deselected or stopped. 24 jobs, all equivalent. The gate cell
+       is checked apart over every three-cycle input sequence with its scan enable low.
+       A narrowed gate enable, a port gated on the other port's enable and a gate cell
+       without its latch each fail.
+     - Run 30, ``make equiv-rtl13 equiv-rtl13-cases`` (CI and ``make signoff``)
+   * - R34
+     - Branch coverage fell from 99.4% to 96.2% with the gates. The hold arm of a
+       register group whose gate opens only on its load condition can't be taken, no run
+       raised ``test_mode``, no run used a read lead past one ring, and one branch needs
+       a burst count past 2\ :sup:`47`.
+     - Low
+     - Each hold arm is proved unreachable (its condition equals its gate's enable with
+       scan enable low), and the 13 whose line text is unique are left out of sign-off's
+       coverage with that reason. delay_limits ends with a lead of 1,560 beats on a
+       64-burst ring, and run resets raises ``test_mode`` (row R36). Branches 99.3%.
+       ``sched.sv:296`` and ``stepper.sv:87`` are proved but still counted, and
+       ``traj.sv:103`` is reached only by burst_wrap.
+     - Run 30, ``make check-gated-branches`` and its case, sign-off's coverage check
+   * - R35
+     - The bench's check that a read waiting in the AR register was due fired only for
+       an AR that rose with AWVALID, so it was never reached (rows R5 and R8).
+     - Medium
+     - Bench: the check judges every read named by an RLAST, and a burst whose write has
+       not completed counts as not due. New run held_responses holds one B back until
+       its read has reached the head of the queue. ``ar_read_not_due`` ends in BENCH FAIL
+       and runs in CI.
+     - Run 30, run held_responses, bad design case ar_read_not_due
+   * - R36
+     - Two mutants survive (row C5). With ``test_mode`` high a core reset pulse between
+       two edges resets no synchronizer stage, so the flops without their reset keep
+       their old value, which row C5 did not consider. The specification did not say
+       what a reset does in test mode.
+     - Medium
+     - The specification now says that with ``test_mode`` high each reset acts at once
+       from its pin, with no minimum length and no clock edge. Bench: run resets ends
+       with such a pulse one cycle after a read-back and checks every output and
+       register read-back at its reset value; ``test_mode`` is driven from a module
+       process, as the reset pins are (``make sim-gated-reset-case``); the DDR model
+       keeps a reset that falls between edges for the next edge, and the bench treats
+       the next edge as a reset edge. The lost reset of ``u_regs.seg_readback`` is
+       caught. That of ``u_align.capture_valid`` is not. It writes a stray row into an
+       aligner entry in the cycle after a functional reset asserts, and that row can
+       reach ``m_axis_tdata`` while ``m_axis_tvalid`` is low (run 30), where the
+       specification leaves the data undefined, so row C5's reason does not hold for it
+       and no check drawn from the specification can catch it.
+     - Run 30, bad design cases seg_readback_no_reset (caught, CI) and
+       capture_valid_no_reset (a listed miss)
+   * - R37
+     - No bench run held back a burst's last beat for long while a read waited on the
+       same bank (row C9), and the bench did not check the write bound.
+     - Medium
+     - Bench: the DDR model can hold the last beat of every read burst to a given edge,
+       and held_responses holds it 600 cycles at the tag limit. A check, on in that run,
+       holds each WLAST to the write bound grown by the time that a read waited on the
+       burst's bank. Outside design.json, which has no thirteenth run.
+     - Run 30, run held_responses (``make sim``, CI, gate level in ``make signoff``),
+       bad design case write_bank_any
+   * - R38
+     - The SRAM read port's chip select stuck selected survived one draw: outside scan
+       it repeats the port's clock gate.
+     - Low
+     - ``make equiv-rtl13-mutant`` proves the wrapper with ``csb1`` tied low equal to
+       the present one in functional mode. With ``scan_en`` free it differs.
+     - Run 30, ``make equiv-rtl13-mutant`` (``make signoff``)
+   * - R39
+     - Only workload and burst_wrap had run on a gated netlist.
+     - Medium
+     - Every bench run, held_responses and both wrap runs, on both revisions' final
+       netlists in the four-state simulator, the reset run from a random start. 1 to 10
+       s each.
+     - Runs 30 and 31, ``make sim-gate sim-gate-wrap sim-gate-times`` in ``make
+       signoff``
+   * - R40
+     - The specification's reset table said that ``cfg_rst_n`` clears the core's
+       read-data hold register, which has no reset in the RTL.
+     - Low
+     - None in the design: every access loads the register on the edge at which its
+       acknowledge rises, so no port shows its old value. The table now says so.
+     - Run resets (register read-back after each reset)
+   * - R41
+     - A single equivalence job on the whole design ended INCONCLUSIVE, on unmatched
+       registers and on unknown values from reads past the end of the aligner's arrays.
+     - Low
+     - The proof is split by unit with boxes compared at their pins, and both releases
+       are elaborated with such reads given 0, so the claim holds under that rule in
+       both.
+     - Run 30
