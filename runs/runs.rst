@@ -459,3 +459,33 @@ without taps and macros.
      - 0 (sign-off)
      - 0.566
      - base placement
+   * - `30 <30_proof_and_bench.rst>`_ release 1.3 against the gated RTL, bench
+     - e755cb6
+     - no layout (release 2.0's netlists)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.564
+     - 45.50% (release 2.0)
+   * - `31 <31_release_2_1.rst>`_ make signoff and release, base
+     - e755cb6
+     - sign-off, SIGNOFF PASS; --release SIGNOFF PASS
+     - +0.681
+     - 0
+     - +0.118
+     - 0 at the west mouth (4 edges elsewhere)
+     - 0 (sign-off)
+     - 0.564
+     - 45.50% (final layout)
+   * - `31 <31_release_2_1.rst>`_ make signoff and release, revision B
+     - e755cb6
+     - sign-off, SIGNOFF PASS; --release SIGNOFF PASS
+     - +0.496
+     - 0
+     - +0.118
+     - 0 at the west mouth (3 edges elsewhere)
+     - 0 (sign-off)
+     - 0.566
+     - base placement
