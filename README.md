@@ -10,7 +10,8 @@ macros) for 75 MHz, flat, on a notched outline under the DDR controller. It ship
 revisions: the base, and revision B, an ECO on the base's routed database that moves the
 sample output to the south edge and meets tighter port budgets. Release 2.0 respins
 every layer of both revisions with clock gates on most register groups and every SRAM
-port, which takes the workload's power from 160 mW to 113 mW.
+port, which takes the workload's power from 160 mW to 113 mW. Release 2.1 proves that
+gated RTL equal to release 1.3's and closes the bench's open items, on the same layouts.
 
 ![Routed layout](doc/images/mseq_routed.png)
 
@@ -25,55 +26,59 @@ gates in front of SRAM clock pins. Blue-grey flops run on the ungated clock and 
 are other cells. The right panel enlarges the yellow window, with a line from each copy
 to each of its flops.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the commit of this README. Its layouts are those that one `make signoff`
-built from a clean clone of commit 4df3091, standing in the project's folder where
-sign-off's lock check finds the locked copies (run 29): both revisions from synthesis
-on, the views, the project's own checks on both, and sign-off. `make signoff` took
-63 min. The clone was brought to 8439b22, which renews only `runs/signoff.csv`, before
-its sign-off runs began. `signoff run --release` then ran on both configurations on the
-same build folder and layouts. The final DEFs are identical to those of the record runs
-(run 29). The commits after 8439b22 change only `doc/`, `runs/` and this file. CI
-(`.ci/run`, clean clone of 1580339, empty HOME) passed in 8 min.
+Release 2.1 is the commit of this README. It changes neither the RTL nor a layout: its
+layouts are release 2.0's, rebuilt by one `make signoff` from a clean clone of commit
+e755cb6, standing in the project's folder where sign-off's lock check finds the
+locked copies (run 31), and both revisions' final DEFs are identical to run 29's:
 
-| Configuration | `make signoff` (run 29) | `signoff run --release` (run 29) |
+| Final DEF | Run 29 (release 2.0) | Run 31 (release 2.1) |
+|---|---|---|
+| Base, md5 | e7fca6bb0ba1138ba07d81137b45dc2a | e7fca6bb0ba1138ba07d81137b45dc2a (identical) |
+| Revision B, md5 | 9a4c393ec8deb8c26ee5b430e2771752 | 9a4c393ec8deb8c26ee5b430e2771752 (identical) |
+
+| Configuration | `make signoff` (run 31) | `signoff run --release` (run 31) |
 |---|---|---|
 | `signoff/mseq.toml`, base | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (27 min) |
-| `signoff/mseq_revb.toml`, revision B | SIGNOFF PASS, 31 checks (lock, frozen and record included) | SIGNOFF PASS, 31 checks (30 min) |
+| `signoff/mseq_revb.toml`, revision B | SIGNOFF PASS, 31 checks (lock, frozen and record included) | SIGNOFF PASS, 31 checks (25 min) |
 
-Nothing stands in `signoff/pending`. The SRAM figures are estimates on the kit's
-typical-only view.
+`make signoff` took 94 min. The commits after e755cb6 change only `doc/`,
+`runs/`, this file and one comment in `tb/mseq_tb_tests.svh`, which changes no run. CI (`.ci/run`, clean clone of e755cb6, empty HOME) passed in
+19 min 39 s. Nothing stands in `signoff/pending`. `runs/signoff.csv` is release 2.0's:
+none of its figures moved, and coverage and mutant figures are not among them.
 
-Changes since release 1.3 (runs 27 to 29):
+Changes since release 2.0 (5bcc57e), in runs 30 and 31:
 
-- Clock gates: every register group of 16 bits or more that loads in well under most
-  cycles has its own `mseq_clock_gate`, whose enable is exactly its load condition, and
-  each SRAM port is gated on its own enable. 165 gates in the RTL, 8,722 flops and the 20
-  SRAM clock pins behind them; synthesis infers none. A change after RTL freeze, for the
-  power report of release 1.3 (below and section RTL freeze).
-- Gate copies of up to 16 flops, sized for sign-off's 150 ps clock-pin slew at tt
-  (1,826 copies, where 408 copies of up to 4 flops drove 1,356 flops in release 1.3).
-  An SRAM port's gate sits at the port's clock pin.
-- The reorder buffer's read band is 260 um (was 200 um) and a soft blockage keeps
-  placement out of its west opening: no gcell edge over the routing reserve at the west
-  mouth in either revision (was 14 and 17).
-- The burst-count wrap fix is in the base layers, built by the flow; the spare pool is
-  unused again in both revisions.
-- The base's layout is repaired from the clock tree on against revision B's port
-  budgets, so that revision B's ECO starts from an R channel cone sized for them and
-  decomposes 6 bank timer bits (52 registers in release 1.2). Placement, synthesis and
-  the base's sign-off keep the base's constraints.
-- The route stage reads the routed design with sign-off's reading of the antenna rules,
-  and the input port nets are held once buffered.
-- The gate-level bench runs in Verilator too: two of the kit's cell models were
-  simulated wrongly there (review row R22).
-- `make power-breakdown`, `make enable-census`, `make sim-gate-duty` and `make
-  congestion` measure power by unit and class, register enables and gate duty in the
-  workload, and the routing reserve.
+- Release 1.3's RTL is proved equal to the present RTL (`make equiv-rtl13`, in CI and
+  `make signoff`): every unit and the top, every register paired by name, every clock
+  gate read as the load enable of its flops, and the SRAMs as a cycle model that holds
+  read data while a port is deselected. 24 jobs, all equivalent. The gate cell is
+  checked apart in the four-state simulator, and a narrowed gate enable, a port gated on
+  the other port's enable and a gate without its latch each fail.
+- Branch coverage 99.3% (was 96.2%). The hold arms of gated register groups are proved
+  unreachable (`make check-gated-branches`) and left out of sign-off's coverage with that
+  reason; delay_limits now runs a read lead past one ring.
+- Bench: the AR-wait check now judges every read named by an RLAST and is reached by the
+  new run held_responses, which also holds back the last beat of every burst for 600
+  cycles while writes wait on the same bank and checks the write bound (review rows C9,
+  R8). Run resets ends with a reset pulse between two clock edges in test mode, which
+  catches the lost reset of the segment read-back. Bad design cases ar_read_not_due,
+  write_bank_any and seg_readback_no_reset fail in CI. No check was removed or
+  loosened, and the reference model is unchanged.
+- Sign-off's mutant check catches 29 of 30 and 20 of 20 (was 29 and 19). The SRAM read
+  port's chip select stuck selected, which sign-off sets aside, is proved equivalent
+  outside scan (`make equiv-rtl13-mutant`). The survivor, the aligner's capture flag
+  without its reset, shows only at output data that the specification leaves undefined
+  (Open, below).
+- The specification says what a reset does in test mode, and that the core's read-data
+  hold register is reloaded by every access rather than cleared (review rows R36, R40).
+- Every bench run passes on both revisions' final netlists in the four-state simulator,
+  in `make signoff`, with each run's time listed (1 to 10 s).
 
-Release 1.3 stays buildable from commit 407a5c7, whose README gives its runs (25 and 26)
-and figures. Release 1.2 is commit 8d4e21d, release 1.1 115c2fb and release 1.0 81fbbf8.
+Release 2.0 stays buildable from commit 5bcc57e, whose README gives its runs (27 to 29)
+and changes. Release 1.3 is commit 407a5c7 (runs 25 and 26), release 1.2 8d4e21d,
+release 1.1 115c2fb and release 1.0 81fbbf8.
 
 ## Power
 
@@ -96,9 +101,9 @@ and the design plan (section Power); the measure beside each estimate is in run 
 
 ## Targets and results
 
-Figures are sign-off's, from the whole runs of `make signoff` in run 29, with extracted
+Figures are sign-off's, from the whole runs of `make signoff` in run 31, with extracted
 parasitics and 5% derates, unless a row says otherwise. The project's own checks ran in
-the same `make signoff`.
+the same `make signoff`. The layouts are run 29's, and so are their figures.
 
 | Target | Specification | Base | Revision B | Source |
 |---|---|---|---|---|
@@ -126,8 +131,10 @@ the same `make signoff`.
 | Read tags | 16 to 32 accepted | 27 | 27 | the specification's slot analysis |
 | Disturbance against the base (cells added, removed, resized, moved) | at most 5% | none | 0.74% (123, 7, 126, 76) | sign-off goal |
 | Gcell edges over the routing reserve, every net routed again (west mouth) | none at the mouth | 4 (0), was 35 (14) | 3 (0), was 35 (17) | `make congestion`, runs 26 and 29 |
-| Coverage, lines and branches | 90% | 99.5% and 96.2% | same bench | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same bench | sign-off |
+| Coverage, lines and branches | 90% | 99.8% and 99.3% (were 99.5% and 96.2%) | same bench | sign-off, run 31 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (were 29 and 19); the survivor is listed under Open | same bench | sign-off, run 31 |
+| Release 1.3's RTL against the present RTL | a decided proof of every unit | 24 jobs equivalent, registers paired, clock gates as enables, SRAMs modelled | same RTL | `make equiv-rtl13`, run 30 |
+| Every bench run on the final netlist, four-state | pass | 17 of 17 | 17 of 17 | `make sim-gate sim-gate-wrap`, run 31 |
 
 Sign-off counts utilization over the core's bounding box; the floorplan check counts the
 notched core, as the plan defines it.
@@ -143,8 +150,8 @@ third gates the clocks of the register groups and of every SRAM port, because re
 1.3's power report put 32.4 mW in 10,179 flops on an ungated clock, 17.3 mW in the clock
 tree and 38.9 mW in the SRAMs' clock pins, selected or not (review row R24, run 27). Its
 gates take their enable from the registers' own load conditions, so no register loads on
-another cycle; sign-off's equiv and rtl checks and the project's own equivalence prove
-the netlists against this RTL. The outline that 46% gives is the one in use: a 2,960 x
+another cycle; `make equiv-rtl13` proves this RTL equal to release 1.3's, and sign-off's
+equiv and rtl checks and the project's own equivalence prove the netlists against it. The outline that 46% gives is the one in use: a 2,960 x
 2,760 um die with a 1,000 x 800 um notch at the northeast corner, whose inner corner is
 at (1,960, 1,960) um, and a core 10 um inside every edge. The specification's limits
 carry it as goals on die area, width and height.
@@ -161,7 +168,22 @@ Closed:
 - The wrap of the 48-bit burst counts: burst_wrap passes on the RTL in both simulators
   and in CI, and on each revision's final netlist at gate level (review row C3).
 - Workload power 29% below release 1.3 in both revisions, by clock gates whose enables
-  are the load conditions (runs 27 to 29).
+  are the load conditions (runs 27 to 29), and the gated RTL proved equal to release
+  1.3's, unit by unit with every register paired (`make equiv-rtl13`, run 30).
+- Every branch that a functional input can reach in the sign-off runs is reached, and
+  each hold arm of a gated register group is proved unreachable (`make
+  check-gated-branches`); branch coverage 99.3% (review row R34).
+- A long hold of the last beats while a read waits: run held_responses holds back the
+  last beat of every burst for 600 cycles at the tag limit and checks each WLAST against
+  the write bound grown by the wait on its bank (row C9, R37).
+- The check that a read named by an RLAST was due is reached, and
+  `tests/cases/ar_read_not_due.patch` fails it in CI (rows R5, R8, R35).
+- A reset pulse between two clock edges in test mode, checked at every output and
+  register read-back; it catches the lost reset of `u_regs.seg_readback` (row R36). The
+  SRAM read port's chip select stuck selected is proved equivalent outside scan (row
+  R38).
+- Every bench run on both revisions' final netlists in the four-state simulator (row
+  R39).
 - Core clock tree at 3.576 ns mean insertion and a 0.420 ns window at ss, over register,
   spare flop and SRAM clock pins, with the 1,826 gate copies given apart and every
   register clock pin under 150 ps of slew at tt (run 28).
@@ -172,7 +194,7 @@ Closed:
   free.
 - Both revisions from one `make signoff` on a clean checkout beside the locked copies,
   with the project's own checks on both, each SIGNOFF PASS with the lock check, and the
-  whole `--release` runs of both on the same layouts (run 29).
+  whole `--release` runs of both on the same layouts (runs 29 and 31).
 - Revision B as a scripted ECO on the base's routed database: pins moved in order to the
   south edge's east half, the R channel's cone decomposed on the tag release (6 bank
   timer bits), setup repaired on extracted wires, clock tree unchanged and logic proved
@@ -186,9 +208,9 @@ Closed:
 - The project's own checks: floorplan and utilization, clock tree at every corner and
   mode, notch pins, revision B's pins, scan shift through all eight chains, four-state
   reset check, equivalence of the placed and final netlists of both revisions with the
-  RTL (registers paired, unused spares proved constant), gate-level workload and
-  burst_wrap in the four-state simulator and workload in Verilator, the hand-off
-  constraints read back alone. Each is seen to fail on a bad input.
+  RTL (registers paired, unused spares proved constant), every bench run at gate level
+  in the four-state simulator and workload in Verilator, the hand-off constraints read
+  back alone. Each is seen to fail on a bad input.
 
 Open:
 
@@ -202,23 +224,31 @@ Open:
   because the R channel reaches them around the tag release too.
 - Sign-off's structure check does not list the spare cells as constant outputs or
   unread inputs, so the configurations name none under `[[allow]]`.
-- Two mutants survive (`u_align.capture_valid` and `u_regs.seg_readback` never reset).
-  No port shows them, as the bench records beside run reset_random (row C5). In one
-  draw during the work a third survived: the SRAM port's chip select stuck, which the
-  port's clock gate covers outside shift mode. The bench drives its reset pins from a
-  process of the bench module, because
-  the simulator applies a gated reset written by a class method one clock edge late
-  (`make sim-gated-reset-case`). The bench is locked in this release (review row R25).
-- No bench run holds back a burst's last beat for long while a read waits on the same
-  bank (row C9); the pipeline model covers it.
-- The bench's check that a read waiting in the AR register was due is never reached by
-  a bad design case: `tests/cases/ar_read_not_due.patch` loads such a read before its
-  write has completed, and edge_cases still ends in BENCH PASS. It stays a listed miss,
-  run by `make sim-bench-cases` and not by CI (review rows R5 and R8).
-- A direct proof of release 1.3's RTL against the gated RTL did not finish in 600 s. The
-  gated RTL is proved against its netlists; before the compressor's gate was split,
-  release 1.3's netlist was proved against the gated one register by register, with the
-  SRAM clock pins taken back to the core clock.
+- One mutant survives sign-off's draw: `u_align.capture_valid` never reset (mutant 27).
+  In the cycle after a core reset asserts it writes a stray row into an aligner entry,
+  and a search run found that row at `m_axis_tdata` one cycle while `m_axis_tvalid` was
+  low, with no valid beat, status bit or register read different (run 30; that search
+  run was built outside the repository and is not kept). The
+  specification leaves the data undefined then, so no check drawn from it can catch the
+  mutant, and no proof that no port shows it exists. It stays a listed miss: `make
+  sim-bench-cases` fails on `tests/cases/capture_valid_no_reset.patch`, and CI runs the
+  other cases (review row R36; row C5's reason does not hold for this flop).
+- Branch coverage leaves three branches: `rtl/mseq_sched.sv:296` and
+  `rtl/mseq_stepper.sv:87` are proved unreachable but can't be left out, because
+  sign-off matches an exclusion by the line's text and the same text stands on a covered
+  line; `rtl/mseq_traj.sv:103` needs a burst count past 2^47, which only burst_wrap
+  reaches by presetting the counts, outside sign-off's runs.
+- held_responses, which reaches the AR-wait check and holds the last beats back, runs
+  outside design.json, which allows twelve runs, so sign-off's mutant and coverage
+  checks don't use it; CI runs it with its bad design cases, and `make signoff` on both
+  final netlists.
+- The gate-level runs in Verilator and the comparison of the two simulators' states were
+  not run for release 2.1 (run 31).
+- The proof of release 1.3's RTL is split by unit, because a single job on the whole
+  design did not decide, and both releases are read with a read past the end of an
+  array given 0 (row R41). The SRAMs are proved as a cycle model that holds read data
+  while a port is deselected; the kit's own Verilog model drives unknown data after
+  every clock edge instead.
 - SRAM timing and power rest on the kit's typical-only view, so those figures are
   estimates; sign-off leaves glitch power out. The IR drop is the block's own share, fed
   at its met5 pins; the chip grid's drop adds to it.
@@ -242,10 +272,12 @@ The test command, which CI runs:
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the bench's runs
-through the wraps of the timeline and of the burst counts, synthesis through global
-placement, the floorplan check, equivalence of the placed netlist with the RTL, the scan
-shift and reset checks, sign-off's early check on the placed design, the bad design cases
-that the bench catches, and the bad cases of the project's own checks.
+through the wraps of the timeline and of the burst counts and with held responses, the
+proofs of release 1.3's RTL against the present RTL and of the gated hold arms,
+synthesis through global placement, the floorplan check, equivalence of the placed
+netlist with the RTL, the scan shift and reset checks, sign-off's early check on the
+placed design, the bad design cases that the bench catches, and the bad cases of the
+project's own checks.
 
 `make signoff` builds both revisions from an empty build folder (`make final`, `make
 revb`), writes the hand-off views, runs the project's own checks on each final layout
@@ -259,7 +291,8 @@ further gating from the enable census that `make enable-census` takes in the wor
 run; `make sim-gate-duty` counts each gate's enable there. `make congestion` routes both
 final layouts again from scratch. `make picture`, `make gate-picture` and `make
 cone-picture` draw the base, its clock gates and revision B's R-channel cone. `make
-sim-bench-cases` runs every bad design case, the listed miss included. `make model` runs
+sim-bench-cases` runs every bad design case, the listed miss included. `make
+equiv-rtl13-mutant` proves the SRAM chip select mutant. `make model` runs
 the protocol models, and `make help` lists the targets. The integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
@@ -272,9 +305,9 @@ simulator and in Verilator, named in tools/README.rst:
     make sim-gate-wrap GATE_NETLIST=build/mseq/final.v GATE_NAME=base
     make sim-gate-verilator GATE_NETLIST=build/mseq/final.v GATE_NAME=base
 
-`sim-gate` makes bench run workload and `sim-gate-wrap` makes burst_wrap in the
-four-state simulator (`GATE_RUNS` and `GATE_WRAP_RUNS` choose others), in
-`build/sim/gate/NAME`. The wrap runs preset the design's counters through the bench's
+`sim-gate` makes every bench run and held_responses, and `sim-gate-wrap` both wrap runs,
+in the four-state simulator (`GATE_RUNS` and `GATE_WRAP_RUNS` choose others), in
+`build/sim/gate/NAME`; `sim-gate-times` lists each run's time. The wrap runs preset the design's counters through the bench's
 deposit include, which names RTL registers. For a netlist, `scripts/netlist_deposit.py`
 writes a copy of that include for the flops, which synthesis names after their register
 bits (such as `u_traj.u_issue.beat_burst[47]$_DFFE_PP0P_`). The copy stands ahead of
@@ -294,8 +327,8 @@ the bench's random sample data, which the two simulators draw differently. On th
 models alone they part at cycle 1 on the 28 tied outputs (`make sim-gate-states-case`),
 and `make sim-gate-models-case` shows the faults in a few cells.
 
-`make signoff` runs workload and burst_wrap on each revision's final netlist in the
-four-state simulator.
+`make signoff` runs all of them on each revision's final netlist in the four-state
+simulator.
 
 ## Tools
 
