@@ -5,7 +5,7 @@ include flow/eco.mk
 ECO_ENV = ECO_REPORTS=$(REVB_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
   SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
   FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
-  MSEQ_SDC=constraints/mseq_revb_func.sdc SHIFT_SDC=constraints/mseq_revb_shift.sdc \
+  MSEQ_SDC=constraints/mseq_revb_80_func.sdc SHIFT_SDC=constraints/mseq_revb_shift.sdc \
   SLOW_RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
   FAST_RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
   $(shell sed -n "s/^export \(M[AI][XN]_[A-Z_]*LAYER\) = /\1=/p" flow/config.mk)
