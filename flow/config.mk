@@ -10,7 +10,7 @@ export PLATFORM = sky130hd
 export DESIGN_NAME = mseq
 export DESIGN_NICKNAME = mseq
 export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
-export SDC_FILE = $(PROJECT_DIR)/constraints/mseq_revb_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/mseq_revb_80_func.sdc
 export MSEQ_SDC = $(SDC_FILE)
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/mseq_shift.sdc
 

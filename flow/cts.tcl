@@ -4,9 +4,9 @@
 # the difference. Every sink gets the same delay, so the window does not
 # change. The mean is taken at the register clock pins, without derates and
 # on the slow corner's wire values. Routing and the tree's repair on the
-# routed wires add 0.15 to 0.26 ns to it, 0.21 ns on average over four
-# layouts, so the target here is 0.22 ns lower.
-set target 3.28
+# routed wires add 0.13 to 0.18 ns to it, and the root delay stage on the
+# routed wires makes up the rest, so the target here is 3.22 ns.
+set target 3.22
 set delay_cell sky130_fd_sc_hd__clkbuf_8
 set trim_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 

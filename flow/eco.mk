@@ -3,7 +3,7 @@
 # of the one before, and only when its own scripts or its input changed.
 REVB_DIR := build/revb
 REVB_REPORTS := $(REVB_DIR)/reports
-REVB_SDC := constraints/mseq_revb_func.sdc constraints/mseq_revb_shift.sdc
+REVB_SDC := constraints/mseq_revb_80_func.sdc constraints/mseq_revb_shift.sdc
 REVB_SCRIPTS := flow/eco_load.tcl flow/route.tcl flow/modes.tcl $(REVB_SDC)
 
 REVB_PINS_DB := $(REVB_DIR)/1_pins.odb

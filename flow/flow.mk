@@ -7,7 +7,9 @@ FLOW_CONFIG := $(CURDIR)/flow/config.mk
 SYNTH_DIR := $(FLOW_WORK)/synth
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/mseq_func.sdc
+# The layout is built at the 80 MHz grade, whose constraints are tighter on
+# every path than the 75 MHz ones, and signed off at both.
+FUNC_SDC := constraints/mseq_80_func.sdc
 
 # Placement is timed against the base's constraints, and every repair from the
 # clock tree on against revision B's (SDC_FILE in flow/config.mk), which are
@@ -15,9 +17,8 @@ FUNC_SDC := constraints/mseq_func.sdc
 # is sized for the ECO that builds revision B on this layout. Timed against
 # revision B's from placement on, the placer's own repair took the R channel's
 # first gate onto the ddr_rvalid port net, around its buffer, and revision B
-# still needed its decomposition. Synthesis and the base's sign-off, views and
-# checks keep the base's constraints.
-LAYOUT_SDC := constraints/mseq_func.sdc
+# still needed its decomposition. Synthesis keeps the base's constraints.
+LAYOUT_SDC := constraints/mseq_80_func.sdc
 
 # A marker of the NUM_TAGS setting, so that a new setting synthesizes again.
 SYNTH_SETTING := $(SYNTH_DIR)/num_tags_$(NUM_TAGS)

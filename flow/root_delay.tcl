@@ -5,10 +5,10 @@
 # change lands nearest the target: the last root buffer resized, or one whole
 # buffer more, sized. The root nets are short, so each change is priced by its
 # difference on placement estimates, and only the nets that it touches are
-# routed again. This session's extraction reads the mean about 0.06 ns below
-# the tree check and sign-off on the same layout, so the target here is 3.44
-# ns for their 3.5 ns.
-set ::root_target 3.44
+# routed again. This session's timer reads the mean below the tree check and
+# sign-off, by 0.10 ns on release 2.0's base and by 0.03 ns on this layout,
+# so the target here is 3.47 ns for their 3.5 ns.
+set ::root_target 3.47
 set ::root_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 
 proc register_mean {} {
@@ -65,45 +65,67 @@ estimate_parasitics -placement
 set ::estimated_mean [register_mean]
 utl::info FLW 930 [format "core_clk root: routed mean %.3f ns, %.3f ns on estimates" $::routed_mean $::estimated_mean]
 
-# Each size is tried in place and priced on estimates. A whole buffer more is
-# added only where no size of the last one comes within 0.04 ns.
-proc best_size {inst} {
+# Each pair of sizes of the last two root buffers is tried in place and
+# priced on estimates. A whole buffer adds 0.13 to 0.19 ns, and the sizes of
+# one buffer spread only 0.06 ns, so the pair gives the finer step. One buffer
+# more is tried only where no pair comes within 0.02 ns, and kept only where
+# it lands nearer.
+proc root_error {} { expr {abs($::routed_mean + [register_mean] - $::estimated_mean - $::root_target)} }
+
+proc best_pair {buffers} {
   set best {}
-  foreach cell $::root_cells {
-    replace_cell [$inst getName] sky130_fd_sc_hd__$cell
-    set error [expr {abs($::routed_mean + [register_mean] - $::estimated_mean - $::root_target)}]
-    if {$best eq "" || $error < [lindex $best 1]} { set best [list $cell $error] }
+  set first [lindex $buffers end-1]
+  set second [lindex $buffers end]
+  foreach first_cell [expr {$first eq "" ? {{}} : $::root_cells}] {
+    if {$first ne ""} { replace_cell [$first getName] sky130_fd_sc_hd__$first_cell }
+    foreach second_cell $::root_cells {
+      replace_cell [$second getName] sky130_fd_sc_hd__$second_cell
+      set error [root_error]
+      if {$best eq "" || $error < [lindex $best 2]} { set best [list $first_cell $second_cell $error] }
+    }
   }
-  replace_cell [$inst getName] sky130_fd_sc_hd__[lindex $best 0]
   return $best
 }
 
+proc apply_pair {buffers pair} {
+  lassign $pair first_cell second_cell
+  if {$first_cell ne ""} { replace_cell [[lindex $buffers end-1] getName] sky130_fd_sc_hd__$first_cell }
+  replace_cell [[lindex $buffers end] getName] sky130_fd_sc_hd__$second_cell
+}
+
 global_route -start_incremental
-set last [lindex [root_buffers] end]
+set buffers [root_buffers]
 set changed {}
-if {$last eq ""} {
+if {![llength $buffers]} {
   # The tree came out at or over the target on estimates, so the clock
   # tree step added no root buffer, and none is added here.
-  set cell ""
-  set original ""
-  set error [expr {abs($::routed_mean - $::root_target)}]
+  utl::info FLW 931 [format "core_clk root: no root buffer, %.3f ns from the target" \
+    [expr {abs($::routed_mean - $::root_target)}]]
 } else {
-  set original [[$last getMaster] getName]
-  lassign [best_size $last] cell error
-}
-if {$last eq ""} {
-  utl::info FLW 931 [format "core_clk root: no root buffer, %.3f ns from the target" $error]
-} elseif {$error > 0.04 && $::routed_mean < $::root_target} {
-  replace_cell [$last getName] $original
-  set added [[ord::get_db_block] findInst [get_full_name [add_root_buffer clkbuf_8]]]
-  lassign [best_size $added] cell error
-  lappend changed $added
-  utl::info FLW 931 [format "core_clk root: one buffer added, %s, %.3f ns from the target on estimates" $cell $error]
-} elseif {"sky130_fd_sc_hd__$cell" ne $original} {
-  lappend changed $last
-  utl::info FLW 931 [format "core_clk root: last buffer now %s, %.3f ns from the target on estimates" $cell $error]
-} else {
-  utl::info FLW 931 "core_clk root: unchanged"
+  set originals [lmap inst $buffers { [$inst getMaster] getName }]
+  set kept [best_pair $buffers]
+  set chosen $buffers
+  set pair $kept
+  if {[lindex $kept 2] > 0.02 && $::routed_mean < $::root_target} {
+    set added [[ord::get_db_block] findInst [get_full_name [add_root_buffer clkbuf_8]]]
+    set longer [concat $buffers [list $added]]
+    set grown [best_pair $longer]
+    utl::info FLW 933 [format "core_clk root: %.3f ns from the target with the buffers resized, %.3f ns with one more" \
+      [lindex $kept 2] [lindex $grown 2]]
+    if {[lindex $grown 2] < [lindex $kept 2]} {
+      set chosen $longer
+      set pair $grown
+      lappend changed $added
+    } else {
+      remove_buffers [list [$added getName]]
+    }
+  }
+  apply_pair $chosen $pair
+  foreach inst $buffers original $originals {
+    if {[[$inst getMaster] getName] ne $original} { lappend changed $inst }
+  }
+  utl::info FLW 931 [format "core_clk root: %d buffers, last two %s, %.3f ns from the target on estimates" \
+    [llength $chosen] [lmap inst [lrange $chosen end-1 end] { [$inst getMaster] getName }] [lindex $pair 2]]
 }
 
 # Only the changed buffers may move, and only their nets are routed again.

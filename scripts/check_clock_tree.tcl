@@ -1,7 +1,7 @@
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set insertion_target [expr {[info exists ::env(CLOCK_INSERTION)] ? $::env(CLOCK_INSERTION) : 3.5}]
-set insertion_tolerance 0.1
+set insertion_tolerance 0.05
 set window_limit 0.6
 set slow_corner ss_100C_1v60
 set failures 0
@@ -119,7 +119,7 @@ foreach clock {core_clk cfg_clk} {
   set window [expr {$latest - $earliest}]
   if {$clock eq "core_clk" && $corner eq $slow_corner} {
     check "$clock insertion" [expr {abs($mean - $insertion_target) <= $insertion_tolerance}] \
-      [format "mean %.3f ns, target %.1f +- %.1f ns" $mean $insertion_target $insertion_tolerance]
+      [format "mean %.3f ns, target %.2f +- %.2f ns" $mean $insertion_target $insertion_tolerance]
   } else {
     check "$clock insertion" 1 [format "mean %.3f ns" $mean]
   }

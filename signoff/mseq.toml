@@ -42,6 +42,11 @@ workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# Workload power at tt at 75 MHz: at most 5% above release 2.0's.
+[[goal]]
+figure = "power_mw"
+max = 119.2
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

@@ -43,6 +43,17 @@ workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# Workload power at tt at 75 MHz: at most 5% above release 2.0's.
+[[goal]]
+figure = "power_mw"
+max = 120.1
+
+# SETUP MARGIN
+# Revision B keeps 0.15 ns of setup at 75 MHz in sign-off.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
