@@ -238,10 +238,13 @@ $(GATE_VERILATOR_DIR)/%.pass: $(GATE_VERILATOR_BENCH)
 # between the simulators, and it redraws s_axis_tdata on every cycle. That
 # input is left free, and the comparison ends where another input differs.
 # The first difference is then the design's first load of s_axis_tdata, and
-# sim-gate-states expects exactly that (tests/cases/gate_states_models.expected)
-# and BENCH PASS in both runs. sim-gate-states-case builds the Verilator side
-# on the kit's models alone and expects the tied outputs of
-# tests/cases/gate_states_kit.expected. Both files hold for release 1.3's base.
+# sim-gate-states expects exactly that: the cycle of that load and only bits
+# of the compressor's beat register (tests/cases/gate_states_models.expected),
+# and BENCH PASS in both runs. Which of those bits differ follows the random
+# values each simulator draws, which change with the netlist.
+# sim-gate-states-case builds the Verilator side on the kit's models alone and
+# expects the tied outputs of tests/cases/gate_states_kit.expected, which the
+# rule of sim-gate-states must refuse.
 GATE_STATES_DIR := $(GATE_DIR)/states
 GATE_PROBE := $(GATE_STATES_DIR)/state_probe.sv
 GATE_PROBE_NAMES := $(GATE_STATES_DIR)/state_names.txt
@@ -250,6 +253,11 @@ GATE_STATES_EXPECTED := tests/cases/gate_states_models.expected
 GATE_STATES_CASE := tests/cases/gate_states_kit.expected
 GATE_STATES_COMPARE = python3 scripts/compare_states.py $(GATE_PROBE_NAMES) $(GATE_STATES_DIR)/poppy/workload.log \
   $(GATE_STATES_DIR)/$(1)/workload.log $(addprefix --free-input ,$(GATE_STATES_FREE))
+
+# The first line and every bit of a comparison against the expected load
+GATE_STATES_JUDGE = head -n 1 $(1) | grep -qF "$$(sed -n 1p $(GATE_STATES_EXPECTED)) (" && \
+  awk -v register="$$(sed -n 2p $(GATE_STATES_EXPECTED))" \
+  'NR > 2 && index($$1, register) != 1 { print "not the sample data load: " $$1; bad = 1 } END { exit bad }' $(1)
 
 .PHONY: sim-gate-states sim-gate-states-case
 sim-gate-states: $(GATE_STATES_DIR)/pass
@@ -285,8 +293,8 @@ $(GATE_STATES_DIR)/verilator_kit/%.log: $(GATE_STATES_DIR)/verilator_kit/obj/Vms
 $(GATE_STATES_DIR)/pass: $(GATE_STATES_DIR)/poppy/workload.log $(GATE_STATES_DIR)/verilator/workload.log \
   scripts/compare_states.py $(GATE_STATES_EXPECTED)
 	rm -f $@
-	! $(call GATE_STATES_COMPARE,verilator) > $(@D)/compare.log
-	diff $(@D)/compare.log $(GATE_STATES_EXPECTED)
+	! $(call GATE_STATES_COMPARE,verilator) --show 1000000 > $(@D)/compare.log
+	$(call GATE_STATES_JUDGE,$(@D)/compare.log)
 	@$(call SIM_VERDICT,$(GATE_STATES_DIR)/poppy/workload.log)
 	@$(call SIM_VERDICT,$(GATE_STATES_DIR)/verilator/workload.log)
 	touch $@
@@ -296,6 +304,8 @@ $(GATE_STATES_DIR)/case_pass: $(GATE_STATES_DIR)/poppy/workload.log $(GATE_STATE
 	rm -f $@
 	! $(call GATE_STATES_COMPARE,verilator_kit) > $(@D)/case.log
 	diff $(@D)/case.log $(GATE_STATES_CASE)
+	! $(call GATE_STATES_COMPARE,verilator_kit) --show 1000000 > $(@D)/case_all.log
+	! { $(call GATE_STATES_JUDGE,$(@D)/case_all.log); }
 	touch $@
 
 # KIT MODELS CASE
