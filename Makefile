@@ -4,10 +4,14 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/mseq.toml
 REVB_SIGNOFF_CONFIG := signoff/mseq_revb.toml
+SIGNOFF_80_CONFIG := signoff/mseq_80.toml
+REVB_80_SIGNOFF_CONFIG := signoff/mseq_revb_80.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(REVB_SIGNOFF_CONFIG) $(SIGNOFF_80_CONFIG) $(REVB_80_SIGNOFF_CONFIG)
 SIGNOFF_OUT := $(BUILD)/signoff
 # Sign-off's own jobs. Its figures do not depend on them, unlike the layout's,
-# which NUM_CORES pins.
+# which NUM_CORES pins. make signoff runs two configurations at a time.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_PAIR_JOBS ?= 7
 
 include tools/flow.mk
 include tools/sim.mk
@@ -18,7 +22,7 @@ include tools/views.mk
 include tools/models.mk
 include tools/equiv_rtl13.mk
 
-.PHONY: help ci lock bench bench-ci early model model-case signoff views clean check-gated-branches \
+.PHONY: help ci lock bench bench-ci bench-ci-80 early model model-case signoff views clean check-gated-branches \
   check-gated-branches-case
 
 help:
@@ -37,7 +41,7 @@ help:
 	@echo "make congestion  every net of both final layouts routed again globally"
 	@echo "make gate-picture the base's clock gate copies and their flops (doc/images/mseq_gates.png)"
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
-	@echo "make signoff     both revisions from a clean build to GDS, then sign-off"
+	@echo "make signoff     both revisions from a clean build to GDS, then sign-off at both grades"
 	@echo "make views       hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make check-models       each Liberty model against the block's flat timing, port by port"
 	@echo "make check-models-case  a broken model, which must fail"
@@ -48,7 +52,7 @@ help:
 	@echo "make check-gated-branches-case  a narrowed gate enable, which must fail"
 
 # LANDING CHECKS
-ci: bench-ci sim-wrap sim-held sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
+ci: bench-ci bench-ci-80 sim-wrap sim-held sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
   scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case check-gated-branches check-gated-branches-case \
   equiv-rtl13 equiv-rtl13-cases
 
@@ -61,17 +65,22 @@ bench:
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench-ci
 
+# The bench at the 80 MHz grade's period
+bench-ci-80:
+	signoff run $(SIGNOFF_80_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench-ci-80
+
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
 # Rebuilds both revisions from an empty build folder to GDS and the hand-off
 # views, runs the project's own checks on each final layout, then the
-# sign-off command on each. Revision B is signed off even if the base fails.
+# sign-off command on each revision at each grade, two at a time. Every
+# configuration is signed off even if another fails.
 signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
 	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate $(BUILD)/equiv_rtl13 \
-	  $(BUILD)/gated_branches
+	  $(BUILD)/gated_branches $(BUILD)/grade
 	$(MAKE) final
 	$(MAKE) revb
 	$(MAKE) views
@@ -80,12 +89,16 @@ signoff:
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
 	$(MAKE) check-revb congestion
 	$(MAKE) equiv-rtl13 equiv-rtl13-cases equiv-rtl13-mutant check-gated-branches check-gated-branches-case
-	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-deposit-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
-	$(MAKE) sim-gate sim-gate-wrap sim-gate-times GATE_NETLIST=$(REVB_NETLIST) GATE_NAME=revb
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq || status=1; \
-	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mseq_revb || status=1; \
-	exit $$status
+	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-deposit-case sim-gate-verilator sim-gate-states \
+	  sim-gate-states-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
+	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-verilator sim-gate-states GATE_NETLIST=$(REVB_NETLIST) \
+	  GATE_NAME=revb
+	$(MAKE) -k -j 2 $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(basename $(notdir $(config)))) \
+	  SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
+
+# One configuration, in a folder of its own
+signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$*
 
 # The base's spare clusters (cyan) over its other cells, macros and pins
 SPARE_IMAGE ?= doc/images/mseq_spares.png
@@ -182,7 +195,7 @@ $(POWER_CASE_DIR)/power_row_bad.pass: tests/cases/power_row_bad.sed tests/cases/
 # every state with scan_en and test_mode low: on the path to the branch's if,
 # its condition equals the gate's enable and the gate's scan enable is low.
 # Every exclusion whose reason names this target must match exactly one
-# line of its module, a proved one, in both sign-off configurations. The edge
+# line of its module, a proved one, in every sign-off configuration. The edge
 # that the gate cell passes is proved apart, with the equivalence check.
 GATED_DIR := $(BUILD)/gated_branches
 GATED_BRANCHES := rtl/mseq_cfg_port.sv:80 rtl/mseq_compress.sv:116 rtl/mseq_regs.sv:186 rtl/mseq_regs.sv:194 \
@@ -196,10 +209,9 @@ GATED_PROOF = python3 scripts/gated_branches.py $(1) $(GATED_BRANCHES) --files d
 check-gated-branches: $(GATED_DIR)/pass
 check-gated-branches-case: $(GATED_DIR)/case/pass
 
-$(GATED_DIR)/pass: $(RTL_FILES) scripts/gated_branches.py scripts/enable_census_cells.sv $(SIGNOFF_CONFIG) \
-  $(REVB_SIGNOFF_CONFIG)
+$(GATED_DIR)/pass: $(RTL_FILES) scripts/gated_branches.py scripts/enable_census_cells.sv $(SIGNOFF_CONFIGS)
 	rm -rf $(@D)/proof && mkdir -p $(@D)
-	$(call GATED_PROOF,$(@D)/proof) --config $(SIGNOFF_CONFIG) --config $(REVB_SIGNOFF_CONFIG) > $(@D)/proof.log \
+	$(call GATED_PROOF,$(@D)/proof) $(addprefix --config ,$(SIGNOFF_CONFIGS)) > $(@D)/proof.log \
 	  || { grep FAIL $(@D)/proof.log; exit 1; }
 	touch $@
 
@@ -212,3 +224,63 @@ $(GATED_DIR)/case/pass: $(GATED_CASE) $(GATED_CASE:.patch=.expected) $(RTL_FILES
 	! $(call GATED_PROOF,$(@D)/proof) --source $(@D) > $(@D)/proof.log
 	grep '^FAIL' $(@D)/proof.log | cut -d' ' -f1-2 | diff - $(GATED_CASE:.patch=.expected)
 	touch $@
+
+# SPEED GRADES
+# Each final layout timed at ss with sign-off's parasitics, at a core_clk
+# period where every budget keeps its share of the cycle: the failing ends by
+# class and the worst paths by stage at the next grade (12.0 ns), and the
+# shortest period that meets setup, found by bisection to 5 ps.
+GRADE_DIR := $(BUILD)/grade
+GRADE_NEXT_NS := 12.0
+GRADE_LIBERTY := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+GRADE_REVISIONS := base:$(SIGNOFF_DEF):mseq:constraints/mseq_func.sdc revb:$(REVB_DEF):mseq_revb:constraints/mseq_revb_func.sdc
+GRADE_STA = LAYOUT_LEFS="$(LAYOUT_LEFS)" GRADE_LIBERTY="$(GRADE_LIBERTY)" LAYOUT_DEF=$(1) \
+  GRADE_SPEF=$(SIGNOFF_OUT)/$(2)/parasitics/ss_100C_1v60.spef openroad -no_init -threads 4 -exit scripts/grade_timing.tcl
+
+.PHONY: grade-analysis grade-case
+grade-analysis: $(SRAM_LIBS)
+	set -e; for entry in $(GRADE_REVISIONS); do \
+	  IFS=: read revision def run sdc <<< "$$entry"; \
+	  test -f $(SIGNOFF_OUT)/$$run/parasitics/ss_100C_1v60.spef || { echo "no sign-off parasitics for $$revision"; exit 1; }; \
+	  mkdir -p $(GRADE_DIR)/$$revision/next; \
+	  python3 scripts/grade_sdc.py $$sdc $(GRADE_NEXT_NS) $(GRADE_DIR)/$$revision/next/func.sdc; \
+	  GRADE_SDC=$(GRADE_DIR)/$$revision/next/func.sdc GRADE_OUT=$(GRADE_DIR)/$$revision/next GRADE_SLACK=0 GRADE_PATHS=20 \
+	    $(call GRADE_STA,$$def,$$run) > $(GRADE_DIR)/$$revision/next/sta.log 2>&1; \
+	  python3 scripts/grade_paths.py $(GRADE_DIR)/$$revision/next --title "$$revision at $(GRADE_NEXT_NS) ns: " \
+	    > $(GRADE_DIR)/$$revision/next.md; \
+	  python3 scripts/grade_search.py $$sdc --work $(GRADE_DIR)/$$revision/search --low 11.0 --high 12.5 \
+	    --command '$(call GRADE_STA,'$$def','$$run')' > $(GRADE_DIR)/$$revision/search.md; \
+	  head -n 1 $(GRADE_DIR)/$$revision/next.md; tail -n 1 $(GRADE_DIR)/$$revision/search.md; \
+	done
+
+# Constraints without the core clock must be refused.
+grade-case:
+	mkdir -p $(GRADE_DIR)
+	! python3 scripts/grade_sdc.py constraints/mseq_shift.sdc 12.0 $(GRADE_DIR)/case.sdc > $(GRADE_DIR)/case.log 2>&1
+	grep -q 'no clock line found to scale' $(GRADE_DIR)/case.log
+
+# SIGN-OFF EXCERPTS
+# The worst setup and hold paths of each sign-off run, from its reports, which
+# keep five paths of each path group. The worst ten setup ends at ss are timed
+# again from sign-off's parasitics and the configuration's constraints, which
+# lists the ends that the five of a group leave out.
+EXCERPT_DIR := $(BUILD)/excerpts
+EXCERPT_RUNS := mseq:13.333:$(SIGNOFF_DEF):constraints/mseq_func.sdc \
+  mseq_revb:13.333:$(REVB_DEF):constraints/mseq_revb_func.sdc \
+  mseq_80:12.5:$(SIGNOFF_DEF):constraints/mseq_80_func.sdc \
+  mseq_revb_80:12.5:$(REVB_DEF):constraints/mseq_revb_80_func.sdc
+
+.PHONY: signoff-excerpts
+signoff-excerpts: $(SRAM_LIBS)
+	set -e; for entry in $(EXCERPT_RUNS); do \
+	  IFS=: read run period def sdc <<< "$$entry"; \
+	  mkdir -p $(EXCERPT_DIR)/$$run; \
+	  python3 scripts/signoff_excerpt.py $(SIGNOFF_OUT)/$$run --period $$period > $(EXCERPT_DIR)/$$run.md; \
+	  GRADE_SDC=$$sdc GRADE_OUT=$(EXCERPT_DIR)/$$run GRADE_SLACK=3.0 GRADE_PATHS=1 \
+	    $(call GRADE_STA,$$def,$$run) > $(EXCERPT_DIR)/$$run/sta.log 2>&1; \
+	  { echo "Worst 10 setup ends at ss_100C_1v60 in func mode, timed from sign-off's parasitics"; echo; \
+	    echo "| # | Start | End | Slack (ns) |"; echo "|---|---|---|---|"; \
+	    awk -F'\t' 'NR > 1 && NR <= 11 { printf "| %d | %s | %s | %+.4f |\n", NR - 1, $$2, $$3, $$1 }' \
+	      $(EXCERPT_DIR)/$$run/endpoints.tsv; } >> $(EXCERPT_DIR)/$$run.md; \
+	  test $$(awk 'NR > 1' $(EXCERPT_DIR)/$$run/endpoints.tsv | wc -l) -ge 10 || { echo "$$run: fewer than 10 ends"; exit 1; }; \
+	done

@@ -53,7 +53,8 @@ Clocks and resets
    * - ``core_clk``
      - in
      - 1
-     - 75 MHz in functional mode, 25 MHz in shift mode
+     - 75 MHz in functional mode (80 MHz at the faster grade, see `Speed grades`_),
+       25 MHz in shift mode
    * - ``core_rst_n``
      - in
      - 1
@@ -876,6 +877,57 @@ At full rate the block takes four samples per cycle and gives four samples per c
 burst of 16 beats holds 96 samples, which is 24 input beats, so the block writes one
 burst and reads one burst every 24 cycles. W and R are then 67% busy, and AW and AR
 carry one burst each per 24 cycles.
+
+Speed grades
+------------
+
+The block is specified at 75 MHz. The emulator's faster model runs ``core_clk`` at
+80 MHz (12.5 ns), which gives 320 MS/s each way. The same layout of each revision must
+meet both grades. Function, throughput (four samples per cycle each way) and the
+full-rate read latency in cycles are the same at both, and the testbench runs each grade
+at its own period.
+
+At 80 MHz the top keeps its share of each cycle on every ``core_clk`` port, so every
+budget is the 75 MHz budget times 12.5 / 13.333. ``cfg_clk`` stays at 40 ns with the
+register port's 16 ns, and scan shift stays at 40 ns with 40% of the period on each
+port. Uncertainty is 0.4 ns for setup and 50 ps for hold at both grades. Budgets are
+given from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group, functional mode
+     - Base, 75 MHz
+     - Base, 80 MHz
+     - Revision B, 75 MHz
+     - Revision B, 80 MHz
+   * - ``ddr_`` inputs and outputs
+     - 6.0 ns
+     - 5.625 ns
+     - 7.3 ns
+     - 6.844 ns
+   * - ``s_axis_`` inputs and ``s_axis_tready``
+     - 5.3 ns
+     - 4.969 ns
+     - 5.3 ns
+     - 4.969 ns
+   * - ``m_axis_`` outputs
+     - 5.3 ns
+     - 4.969 ns
+     - 6.7 ns
+     - 6.281 ns
+   * - ``scan_`` ports on ``core_clk``
+     - 40%
+     - 40%
+     - 40%
+     - 40%
+
+Setup is judged at ss (1.60 V, 100 C) with OCV, and hold also at ff, in both modes. The
+mean insertion delay of ``core_clk`` at the registers and SRAM clock pins is 3.5 ns at
+ss, within 0.05 ns, and every sink lies inside a window of at most 0.6 ns. Workload
+power at tt is at most 136.0 mW for the base and 136.7 mW for revision B at 80 MHz, and
+at most 119.2 mW and 120.1 mW at 75 MHz.
 
 Resets
 ------

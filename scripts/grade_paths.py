@@ -175,8 +175,11 @@ def main():
     if not paths:
         sys.exit(f"grade_paths: {args.folder}/paths.rpt holds no path")
 
-    print(f"{args.title}failing setup ends: {len(failing)}, worst {min([r[0] for r in failing], default=0.0):.3f} ns, "
-          f"total {sum(r[0] for r in failing):.3f} ns")
+    if failing:
+        print(f"{args.title}failing setup ends: {len(failing)}, worst {min(r[0] for r in failing):.3f} ns, "
+              f"total {sum(r[0] for r in failing):.3f} ns")
+    else:
+        print(f"{args.title}failing setup ends: none")
     classes = collections.OrderedDict()
     for slack, start, end in failing:
         classes.setdefault(classify(start, end), []).append(slack)
