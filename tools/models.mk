@@ -1,8 +1,8 @@
 # LIBERTY MODEL CHECK
 # Each functional model is timed in a testbench of its own, under the
 # constraints shipped with it, and held to the block's flat timing port by
-# port at every corner. The shipped constraints are a view of their own,
-# written from flat timing of the view's netlist and SPEF.
+# port at every corner and at both grades. The shipped constraints are a
+# view of their own, written from flat timing of the view's netlist and SPEF.
 MODEL_REVISIONS := base revb
 MODEL_WORK := $(BUILD)/models
 MODEL_THREADS := 4
@@ -17,46 +17,56 @@ model_ports = MODEL_LIBS="$(1)" MODEL_NETLIST=$(2) MODEL_TOP=$(3) MODEL_SDC=$(4)
   $(LAYOUT) -threads $(MODEL_THREADS) -exit flow/model_ports.tcl > $(5) 2>&1 \
   && ! grep -E '^\[(WARNING|ERROR)' $(5) | grep -v -E '$(MODEL_KNOWN_WARNINGS)'
 
-# The rules of one revision. Argument: revision.
+# The rules of one revision
 define revision_models
-MODEL_VIEW_$(1) := $(VIEWS_DIR)/$(1)
-MODEL_WORK_$(1) := $(MODEL_WORK)/$(1)
-
-# Constraints for the model at each corner, part of the revision's views
-views-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/mseq_model_$(corner).sdc)
-
-$(VIEWS_DIR)/$(1)/mseq_model_%.sdc: $(VIEWS_DIR)/$(1)/mseq.v $(VIEWS_DIR)/$(1)/mseq_%.spef \
-  $(VIEWS_DIR)/$(1)/mseq_func.sdc flow/model_ports.tcl scripts/model_constraints.py $(SRAM_LIBS)
-	mkdir -p $(VIEWS_DIR)/$(1)/work
-	$$(call model_ports,$(VIEW_CELLS)$$*.lib $(SRAM_LIBS),$(VIEWS_DIR)/$(1)/mseq.v,mseq,$(VIEWS_DIR)/$(1)/mseq_func.sdc,$(VIEWS_DIR)/$(1)/work/model_arrivals_$$*.log,MODEL_SPEF=$(VIEWS_DIR)/$(1)/mseq_$$*.spef MODEL_ARRIVALS=$(VIEWS_DIR)/$(1)/work/model_arrivals_$$*.txt)
-	python3 scripts/model_constraints.py $(VIEWS_DIR)/$(1)/mseq_func.sdc $(VIEWS_DIR)/$(1)/work/model_arrivals_$$*.txt $$@.part
-	mv $$@.part $$@
-
-# Flat timing of the block
-$(MODEL_WORK)/$(1)/flat_%.txt: $(VIEWS_DIR)/$(1)/mseq.v $(VIEWS_DIR)/$(1)/mseq_%.spef \
-  $(VIEWS_DIR)/$(1)/mseq_func.sdc flow/model_ports.tcl $(SRAM_LIBS)
-	mkdir -p $$(@D)
-	$$(call model_ports,$(VIEW_CELLS)$$*.lib $(SRAM_LIBS),$(VIEWS_DIR)/$(1)/mseq.v,mseq,$(VIEWS_DIR)/$(1)/mseq_func.sdc,$(MODEL_WORK)/$(1)/flat_$$*.log,MODEL_SPEF=$(VIEWS_DIR)/$(1)/mseq_$$*.spef MODEL_SLACKS=$$@.part)
-	mv $$@.part $$@
-
-# The model alone in its testbench
 $(MODEL_WORK)/$(1)/testbench_%.v: $(VIEWS_DIR)/$(1)/mseq_%.lib scripts/model_testbench.py
 	mkdir -p $$(@D)
 	python3 scripts/model_testbench.py $$< mseq_testbench $$@
 
-$(MODEL_WORK)/$(1)/model_%.txt: $(MODEL_WORK)/$(1)/testbench_%.v $(VIEWS_DIR)/$(1)/mseq_%.lib \
-  $(VIEWS_DIR)/$(1)/mseq_model_%.sdc flow/model_ports.tcl
-	$$(call model_ports,$(VIEW_CELLS)$$*.lib $(VIEWS_DIR)/$(1)/mseq_$$*.lib,$$<,mseq_testbench,$(VIEWS_DIR)/$(1)/mseq_model_$$*.sdc,$(MODEL_WORK)/$(1)/model_$$*.log,MODEL_SLACKS=$$@.part)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(1)/testbench_$(corner).v)
+endef
+
+# The rules of one revision at one grade. Arguments: revision and grade. The
+# model and its testbench serve both grades, and the files of each grade take
+# its suffix.
+MODEL_GRADES := 75 80
+MODEL_SUFFIX_75 :=
+MODEL_SUFFIX_80 := _80
+
+define grade_models
+# Constraints for the model at each corner, part of the revision's views
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/mseq_model_$(corner)$(MODEL_SUFFIX_$(2)).sdc)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/mseq_model_$(corner)$(MODEL_SUFFIX_$(2)).sdc): \
+  $(VIEWS_DIR)/$(1)/mseq_model_%$(MODEL_SUFFIX_$(2)).sdc: $(VIEWS_DIR)/$(1)/mseq.v $(VIEWS_DIR)/$(1)/mseq_%.spef \
+  $(VIEWS_DIR)/$(1)/mseq_func$(MODEL_SUFFIX_$(2)).sdc flow/model_ports.tcl scripts/model_constraints.py $(SRAM_LIBS)
+	mkdir -p $(VIEWS_DIR)/$(1)/work
+	$$(call model_ports,$(VIEW_CELLS)$$*.lib $(SRAM_LIBS),$(VIEWS_DIR)/$(1)/mseq.v,mseq,$(VIEWS_DIR)/$(1)/mseq_func$(MODEL_SUFFIX_$(2)).sdc,$(VIEWS_DIR)/$(1)/work/model_arrivals_$$*$(MODEL_SUFFIX_$(2)).log,MODEL_SPEF=$(VIEWS_DIR)/$(1)/mseq_$$*.spef MODEL_ARRIVALS=$(VIEWS_DIR)/$(1)/work/model_arrivals_$$*$(MODEL_SUFFIX_$(2)).txt)
+	python3 scripts/model_constraints.py $(VIEWS_DIR)/$(1)/mseq_func$(MODEL_SUFFIX_$(2)).sdc $(VIEWS_DIR)/$(1)/work/model_arrivals_$$*$(MODEL_SUFFIX_$(2)).txt $$@.part
 	mv $$@.part $$@
 
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(1)/testbench_$(corner).v)
+# Flat timing of the block
+$(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(1)/flat_$(corner)$(MODEL_SUFFIX_$(2)).txt): \
+  $(MODEL_WORK)/$(1)/flat_%$(MODEL_SUFFIX_$(2)).txt: $(VIEWS_DIR)/$(1)/mseq.v $(VIEWS_DIR)/$(1)/mseq_%.spef \
+  $(VIEWS_DIR)/$(1)/mseq_func$(MODEL_SUFFIX_$(2)).sdc flow/model_ports.tcl $(SRAM_LIBS)
+	mkdir -p $$(@D)
+	$$(call model_ports,$(VIEW_CELLS)$$*.lib $(SRAM_LIBS),$(VIEWS_DIR)/$(1)/mseq.v,mseq,$(VIEWS_DIR)/$(1)/mseq_func$(MODEL_SUFFIX_$(2)).sdc,$(MODEL_WORK)/$(1)/flat_$$*$(MODEL_SUFFIX_$(2)).log,MODEL_SPEF=$(VIEWS_DIR)/$(1)/mseq_$$*.spef MODEL_SLACKS=$$@.part)
+	mv $$@.part $$@
+
+# The model alone in its testbench
+$(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(1)/model_$(corner)$(MODEL_SUFFIX_$(2)).txt): \
+  $(MODEL_WORK)/$(1)/model_%$(MODEL_SUFFIX_$(2)).txt: $(MODEL_WORK)/$(1)/testbench_%.v $(VIEWS_DIR)/$(1)/mseq_%.lib \
+  $(VIEWS_DIR)/$(1)/mseq_model_%$(MODEL_SUFFIX_$(2)).sdc flow/model_ports.tcl
+	$$(call model_ports,$(VIEW_CELLS)$$*.lib $(VIEWS_DIR)/$(1)/mseq_$$*.lib,$$<,mseq_testbench,$(VIEWS_DIR)/$(1)/mseq_model_$$*$(MODEL_SUFFIX_$(2)).sdc,$(MODEL_WORK)/$(1)/model_$$*$(MODEL_SUFFIX_$(2)).log,MODEL_SLACKS=$$@.part)
+	mv $$@.part $$@
 
 # Every corner is compared before the target fails.
-.PHONY: check-models-$(1)
-check-models-$(1): scripts/compare_models.py \
-  $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(1)/flat_$(corner).txt $(MODEL_WORK)/$(1)/model_$(corner).txt)
+.PHONY: check-models-$(1)$(subst _,-,$(MODEL_SUFFIX_$(2)))
+check-models-$(1)$(subst _,-,$(MODEL_SUFFIX_$(2))): scripts/compare_models.py \
+  $(foreach corner,$(VIEW_CORNERS),$(MODEL_WORK)/$(1)/flat_$(corner)$(MODEL_SUFFIX_$(2)).txt \
+    $(MODEL_WORK)/$(1)/model_$(corner)$(MODEL_SUFFIX_$(2)).txt)
 	status=0; \
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(foreach corner,$(VIEW_CORNERS),$(corner)$(MODEL_SUFFIX_$(2))); do \
 	  python3 scripts/compare_models.py $(MODEL_WORK)/$(1)/flat_$$$$corner.txt $(MODEL_WORK)/$(1)/model_$$$$corner.txt \
 	    $(1)/$$$$corner --summary $(MODEL_WORK)/$(1)/summary_$$$$corner.txt > $(MODEL_WORK)/$(1)/compare_$$$$corner.log \
 	    || status=1; \
@@ -66,9 +76,11 @@ check-models-$(1): scripts/compare_models.py \
 endef
 
 $(foreach revision,$(MODEL_REVISIONS),$(eval $(call revision_models,$(revision))))
+$(foreach revision,$(MODEL_REVISIONS),$(foreach grade,$(MODEL_GRADES),$(eval $(call grade_models,$(revision),$(grade)))))
 
+# Both grades of both revisions
 .PHONY: check-models
-check-models: $(foreach revision,$(MODEL_REVISIONS),check-models-$(revision))
+check-models: $(foreach revision,$(MODEL_REVISIONS),check-models-$(revision) check-models-$(revision)-80)
 
 # A copy of the base's slow model with the arcs of one input removed and one
 # output's delays cut by a tenth must fail in exactly the checks listed.
