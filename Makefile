@@ -43,7 +43,8 @@ help:
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
 	@echo "make signoff     both revisions from a clean build to GDS, then sign-off at both grades"
 	@echo "make views       hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF, SDC"
-	@echo "make check-models       each Liberty model against the block's flat timing, port by port"
+	@echo "make check-models       each Liberty model against the block's flat timing, port by port, at both grades"
+	@echo "make check-model-grade-case  a model written with another derate, which must differ from the shipped one"
 	@echo "make check-models-case  a broken model, which must fail"
 	@echo "make check-notch-pins  the notch pins in the final DEF and the LEF abstract"
 	@echo "make enable-census     every register group's load enable and its duty in the workload run"
@@ -85,7 +86,7 @@ signoff:
 	$(MAKE) revb
 	$(MAKE) views
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(SIGNOFF_DEF)
-	$(MAKE) check-clock-tree check-notch-pins check-view-sdc-case check-models check-models-case
+	$(MAKE) check-clock-tree check-notch-pins check-view-sdc-case check-model-grade-case check-models check-models-case
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
 	$(MAKE) check-revb congestion
 	$(MAKE) equiv-rtl13 equiv-rtl13-cases equiv-rtl13-mutant check-gated-branches check-gated-branches-case

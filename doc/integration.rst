@@ -1,15 +1,18 @@
 Heilbronn-MSEQ integration notes
 ================================
 
-Heilbronn-MSEQ (top module ``mseq``) is a hardened sky130hd block for 75 MHz. It holds
-its own ten SRAM macros, clock trees, scan chains and power grid up to met5, and it is
-placed under the DDR3 controller, which sits in the notch at its northeast corner. The
-chip carries two instances, one for each link direction, each on its own DDR3 channel.
+Heilbronn-MSEQ (top module ``mseq``) is a hardened sky130hd block in two speed grades,
+75 MHz and 80 MHz. It holds its own ten SRAM macros, clock trees, scan chains and power
+grid up to met5, and it is placed under the DDR3 controller, which sits in the notch at
+its northeast corner. The chip carries two instances, one for each link direction, each
+on its own DDR3 channel.
 
 We hand off two revisions of the same netlist. The base revision has the sample output
 on the east edge. Revision B is an ECO on the base's routed database that moves the
 sample output to the east half of the south edge and meets tighter port budgets. Both
-are signed off (see the README for the runs), and the chip floorplan chooses one.
+are signed off (see the README for the runs), and the chip floorplan chooses one. Each
+revision has one layout, built with the 80 MHz constraints and signed off at both grades.
+The chip chooses its grade by the constraints and views it takes.
 
 Outline
 -------
@@ -165,7 +168,7 @@ Clocks
      - Shift
      - Domain
    * - ``core_clk``
-     - 75 MHz (13.333 ns)
+     - 75 MHz (13.333 ns) or 80 MHz (12.5 ns), by grade
      - 25 MHz (40 ns)
      - Every flop but the register port's, and the 20 SRAM clock pins
    * - ``cfg_clk``
@@ -176,14 +179,19 @@ Clocks
 The two clocks are asynchronous in both modes. The only crossing is the register
 handshake, through two-flop synchronizers in both directions.
 
-The top's budgets assume a ``core_clk`` insertion delay of 3.5 ns and a skew of 0.6 ns
-at ss. We measure insertion from the ``core_clk`` pin to the register and SRAM clock
-pins on the routed, extracted layout, without derates. The clock gates, 1,826 copies on
-``core_clk`` and 9 on ``cfg_clk`` in release 2.0, are nodes of the tree and are given
-apart. The 20 SRAM clock pins each sit behind their port's gate. Both revisions have
-the same tree.
+The grades differ only in the functional period of ``core_clk`` and in the ``core_clk``
+budgets and bounds, which at 80 MHz are the 75 MHz figures times 12.5/13.333. The
+``cfg_clk`` budgets, the clock uncertainty, the derates and the whole shift mode are the
+same at both grades.
 
-.. list-table:: Core clock tree, measured (base, release 2.0, run 29)
+The top's budgets assume a ``core_clk`` insertion delay of 3.5 ns and a skew of 0.6 ns
+at ss, at both grades. We measure insertion from the ``core_clk`` pin to the register and
+SRAM clock pins on the routed, extracted layout, without derates (``make
+check-clock-tree``). The clock gates, 1,714 copies on ``core_clk`` and 9 on ``cfg_clk`` in
+the layouts built at 80 MHz, are nodes of the tree and are given apart. The 20 SRAM clock
+pins each sit behind their port's gate. Both revisions have the same tree.
+
+.. list-table:: Core clock tree, measured (base, layout built at 80 MHz)
    :header-rows: 1
 
    * - Corner
@@ -192,74 +200,107 @@ the same tree.
      - Earliest to latest (ns)
      - Clock gates (ns)
    * - ss_100C_1v60
-     - 3.576
-     - 0.420
-     - 3.411 to 3.832
-     - 3.033 to 3.288
+     - 3.503
+     - 0.328
+     - 3.355 to 3.683
+     - 3.016 to 3.299
    * - tt_025C_1v80
-     - 1.966
-     - 0.244
-     - 1.868 to 2.112
-     - 1.681 to 1.828
+     - 1.932
+     - 0.177
+     - 1.852 to 2.030
+     - 1.678 to 1.834
    * - ff_n40C_1v95
-     - 1.310
-     - 0.159
-     - 1.246 to 1.406
-     - 1.134 to 1.224
+     - 1.294
+     - 0.111
+     - 1.236 to 1.347
+     - 1.136 to 1.223
 
-``cfg_clk`` has a mean insertion of 1.349 ns at ss with a 0.050 ns window. Revision B
-keeps the tree cell for cell; its wires around the moved pins give 3.575 ns and a 0.421
-ns window at ss. Sign-off holds every register
+``cfg_clk`` has a mean insertion of 1.341 ns at ss with a 0.032 ns window. Revision B
+keeps the tree cell for cell; its wires around the moved pins give 3.505 ns and a 0.328
+ns window at ss. The tree check reads the same figures under the 75 MHz, 80 MHz and shift
+constraints, because insertion does not depend on the period. The chip should assume
+3.5 ns of insertion at ss at either grade. Sign-off holds every register
 clock pin to 150 ps of slew at tt, which the gate copies are sized for.
 
 Port budgets
 ------------
 
-.. list-table::
+Every budget is a ``-max`` delay. The ``-min`` delay of every port is 0 ns, at both
+grades.
+
+.. list-table:: Port budgets (ns)
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 32 12 12 12 12 20
 
    * - Ports
-     - Base
-     - Revision B
+     - Base, 75 MHz
+     - Base, 80 MHz
+     - Revision B, 75 MHz
+     - Revision B, 80 MHz
      - Clock
    * - ``ddr_`` inputs and outputs
-     - 6.0 ns
-     - 7.3 ns
+     - 6.0
+     - 5.625
+     - 7.3
+     - 6.844
      - ``core_clk``
    * - ``m_axis_`` outputs
-     - 5.3 ns
-     - 6.7 ns
+     - 5.3
+     - 4.969
+     - 6.7
+     - 6.281
      - ``core_clk``
    * - ``s_axis_`` inputs and ``s_axis_tready``
-     - 5.3 ns
-     - 5.3 ns
+     - 5.3
+     - 4.969
+     - 5.3
+     - 4.969
      - ``core_clk``
    * - ``reg_`` inputs and outputs
-     - 16 ns
-     - 16 ns
+     - 16
+     - 16
+     - 16
+     - 16
+     - ``cfg_clk``
+   * - ``scan_en``, ``scan_in[0:6]``, ``scan_out[0:6]``, functional mode
+     - 5.333
+     - 5.0
+     - 5.333
+     - 5.0
+     - ``core_clk``
+   * - ``scan_in[7]``, ``scan_out[7]``, functional mode
+     - 16
+     - 16
+     - 16
+     - 16
      - ``cfg_clk``
    * - Scan ports, shift mode
-     - 40% of 40 ns
-     - 40% of 40 ns
+     - 16
+     - 16
+     - 16
+     - 16
      - the chain's clock
+
+The functional scan budgets and the shift budgets are 40% of the period of the chain's
+clock. ``core_rst_n`` and ``cfg_rst_n`` have no budget. They are bounded to one
+``core_clk`` period from the pin (13.333 ns at 75 MHz, 12.5 ns at 80 MHz) with no hold
+check, and so is ``scan_en`` where it reaches the ``cfg_clk`` flops of chain 7.
 
 Each budget is the time outside the block: an input arrives that long after the clock
 edge, and an output is needed that long before the next one. Every budget counts from
 the clock edge as it arrives at the block's registers, not from the edge at the block's
 clock pin: the delivered constraints name, with ``-clock`` and ``-reference_pin``, one
 register's clock pin whose arrival is the mean of its clock's registers at every corner
-(in release 1.0's views ``u_wstage.write_completed[21]$_DFFE_PP0P_/CLK`` in the base
-and ``[24]`` in revision B for ``core_clk``, and ``u_cfg_port.reg_rdata[8]$_DFFE_PP0P_/CLK``
-for ``cfg_clk``). The 6.0 ns
-``ddr_`` budget thus already includes the block's insertion delay of about 3.5 ns, and
-the chip's tree is balanced to it. With the 5% derates, setup counts from the late
-arrival and hold from the early one. In flat timing the common-path credit between the
-reference register and a port's own register can move an output's slack by up to
-0.09 ns from sign-off's figures. The Liberty models' arcs count from the block's clock
-pin and include the insertion delay, so a model is used with the budgets of its own
-corner, which count from the reference register's measured arrival (below, under
-Hand-off views).
+(in the present views ``u_align.line[75]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_cfg_port.reg_rdata[16]$_DFFE_PP0P_/CLK`` for ``cfg_clk``, in both revisions and at
+both grades). The ``ddr_`` budget thus already includes the block's insertion delay of
+about 3.5 ns, and the chip's tree is balanced to it. With the 5% derates, setup counts
+from the late arrival and hold from the early one. In flat timing the common-path credit
+between the reference register and a port's own register can move an output's slack by
+up to 0.09 ns from sign-off's figures. The Liberty models' arcs count from the block's
+clock pin and include the insertion delay, so a model is used with the budgets of its
+own corner and grade, which count from the reference register's measured arrival
+(below, under Hand-off views).
 
 Every AXI and sample port is registered at the boundary. The one exception is the RLAST
 handshake: ``ddr_rvalid``, ``ddr_rlast`` and ``ddr_rid`` also name a freed read tag in the
@@ -489,29 +530,64 @@ views-revb`` for one). Each folder holds:
 - ``mseq.gds``, with pins on datatypes 16 and 20,
 - ``mseq.lef``, the abstract described under Outline,
 - ``mseq.v``, the final netlist without fill and tap cells,
-- ``mseq_func.sdc`` and ``mseq_shift.sdc``, each mode's constraints written as plain SDC
-  with the measured reference pins, and read back alone to the same slack at every
-  corner,
+- ``mseq_func.sdc``, ``mseq_func_80.sdc`` and ``mseq_shift.sdc``, the functional
+  constraints of each grade and the shift constraints, written as plain SDC with the
+  measured reference pins, and read back alone to the same slack at every corner,
 - for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, a Liberty model of the
-  functional mode (``mseq_CORNER.lib``), the constraints that go with it
-  (``mseq_model_CORNER.sdc``) and the SPEF extracted with the kit's max, nom and min
-  rules (``mseq_CORNER.spef``),
+  functional mode (``mseq_CORNER.lib``), the constraints that go with it at each grade
+  (``mseq_model_CORNER.sdc`` and ``mseq_model_CORNER_80.sdc``) and the SPEF extracted
+  with the kit's max, nom and min rules (``mseq_CORNER.spef``),
 - ``mseq_spares.csv``, the list of spare cells (under Spare cells).
 
-Each Liberty model is written in a session with its corner alone, from the functional
-constraints without driving cells. The models leave out the exceptions that end inside
-the block (the register handshake's bounded crossings), so they may be tighter than the
-block on those paths.
+Files of the 80 MHz grade end in ``_80``. The others serve both grades:
+
+.. list-table:: View files by grade
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - View
+     - 75 MHz
+     - 80 MHz
+   * - Functional constraints
+     - ``mseq_func.sdc``
+     - ``mseq_func_80.sdc``
+   * - Model constraints, each corner
+     - ``mseq_model_CORNER.sdc``
+     - ``mseq_model_CORNER_80.sdc``
+   * - Liberty model, each corner
+     - ``mseq_CORNER.lib``
+     - ``mseq_CORNER.lib``
+   * - Shift constraints
+     - ``mseq_shift.sdc``
+     - ``mseq_shift.sdc``
+   * - GDS, LEF, netlist, SPEF, spare list
+     - ``mseq.gds``, ``mseq.lef``, ``mseq.v``, ``mseq_CORNER.spef``, ``mseq_spares.csv``
+     - the same
+
+Each Liberty model is written in a session with its corner alone, from the 75 MHz
+functional constraints without driving cells. The models leave out the exceptions that
+end inside the block (the register handshake's bounded crossings), so they may be tighter
+than the block on those paths.
+
+One model of each corner serves both grades, because its arcs do not depend on the
+clock period. Written from the 80 MHz constraints instead, every model of both revisions
+comes out with the same text and the same values, except two entries of the base's
+``core_clk`` pulse width table at tt, which differ by 0.00001 ns in their last printed
+digit. That is the rounding of the period, far below any timing figure. ``make views``
+writes each corner's model from the 80 MHz constraints again and fails if it differs
+from the shipped model in text or by more than 0.00001 ns in any value. The grade enters
+a chip's timing through the model constraints, which carry the grade's period, budgets
+and bounds.
 
 Using the Liberty models
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A model has one clock pin for each clock and no tree behind it. The port budgets, which
 count from the edge at a reference register, must therefore be given as plain delays from
-the clock pin, and these depend on the corner. ``mseq_model_CORNER.sdc`` holds them,
-written from flat timing of the view's netlist and SPEF, together with the clocks,
-uncertainty, derates, driving cell and loads of the functional constraints. A chip that
-uses a model must add the same to its own constraints:
+the clock pin, and these depend on the corner. The model constraints of each corner and
+grade hold them, written from flat timing of the view's netlist and SPEF, together with
+the clocks, uncertainty, derates, driving cell and loads of the grade's functional
+constraints. A chip that uses a model must add the same to its own constraints:
 
 - An input's ``-max`` delay is its budget plus the reference's late arrival, and its
   ``-min`` delay (0 ns in the budgets) plus the early arrival.
@@ -524,7 +600,10 @@ uses a model must add the same to its own constraints:
 - The 5% derates apply to the model's delay arcs, which carry none. Its setup and hold
   arcs already hold them.
 
-.. list-table:: Reference arrivals in the model constraints, early / late (ns, run 23)
+The reference arrivals are the same at both grades, so only the budgets and bounds
+differ between ``mseq_model_CORNER.sdc`` and ``mseq_model_CORNER_80.sdc``.
+
+.. list-table:: Reference arrivals in the model constraints, early / late (ns, both grades)
    :header-rows: 1
 
    * - Corner
@@ -532,17 +611,17 @@ uses a model must add the same to its own constraints:
      - ``core_clk``, revision B
      - ``cfg_clk``, both
    * - ss_100C_1v60
-     - 3.260 / 3.603
-     - 3.261 / 3.605
-     - 0.861 / 0.952
+     - 3.300 / 3.648
+     - 3.301 / 3.649
+     - 1.281 / 1.415
    * - tt_025C_1v80
-     - 1.799 / 1.989
-     - 1.800 / 1.989
-     - 0.484 / 0.535
+     - 1.812 / 2.003
+     - 1.813 / 2.004
+     - 0.680 / 0.751
    * - ff_n40C_1v95
-     - 1.214 / 1.342
-     - 1.214 / 1.342
-     - 0.325 / 0.360
+     - 1.215 / 1.343
+     - 1.215 / 1.343
+     - 0.441 / 0.487
 
 The arrivals include the 5% derates and the driving cell at the clock pin. Counting every
 budget from the mean arrival instead reads each input about 0.17 ns better than the block
@@ -552,17 +631,19 @@ better (run 20).
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-models`` times each model alone in a testbench under its own constraints,
-and the block flat from ``mseq.v``, the corner's SPEF and ``mseq_func.sdc``. For every
-port bit and clock it compares the worst setup and hold slack. The model fails if it
-reads more than 10 ps better than the block anywhere, or has no path where the block
-has one. Both revisions pass at every corner. The table gives the worst difference,
-model slack minus flat slack, over each interface's inputs and outputs. A positive figure
-is a model that reads better than the block, and a negative one pessimism. The figures are
-from the check in run 23, on the layouts with the spare pool, with the models timed
-without the antenna diodes.
+``make check-models`` times each model alone in a testbench under the model constraints
+of each grade, and the block flat from ``mseq.v``, the corner's SPEF and the grade's
+functional constraints (``mseq_func.sdc`` or ``mseq_func_80.sdc``). For every port bit
+and clock it compares the worst setup and hold slack. The model fails if it reads more
+than 10 ps better than the block anywhere, or has no path where the block has one. Both
+revisions pass at every corner and at both grades, with 1,398 checks each. The table
+gives the worst difference, model slack minus flat slack, over each interface's inputs
+and outputs. A positive figure is a model that reads better than the block, and a
+negative one pessimism. The figures are from the layouts built at 80 MHz. The two grades
+give the same figures to the picosecond, although the flat setup slacks of the 80 MHz
+grade are up to 0.833 ns smaller.
 
-.. list-table:: Worst model minus flat slack, setup / hold (ns, run 23)
+.. list-table:: Worst model minus flat slack, setup / hold (ns, both grades)
    :header-rows: 1
 
    * - Revision, corner
@@ -572,48 +653,49 @@ without the antenna diodes.
      - ``reg_``
      - Others
    * - Base, ss
-     - +0.001 / +0.002
      - +0.001 / +0.001
-     - -0.167 / -0.166
-     - +0.001 / +0.002
      - +0.001 / +0.001
+     - -0.148 / -0.147
+     - +0.000 / +0.001
+     - +0.000 / +0.003
    * - Base, tt
-     - +0.001 / +0.001
      - +0.001 / +0.002
-     - -0.089 / -0.091
      - +0.001 / +0.001
-     - +0.001 / +0.001
+     - -0.082 / -0.083
+     - +0.001 / +0.002
+     - +0.001 / +0.003
    * - Base, ff
-     - +0.001 / +0.000
      - +0.001 / +0.001
-     - -0.062 / -0.060
+     - +0.001 / +0.000
+     - -0.057 / -0.056
      - +0.000 / +0.001
-     - +0.000 / +0.001
+     - +0.001 / +0.002
    * - Revision B, ss
-     - +0.001 / +0.002
      - +0.001 / +0.001
-     - -0.162 / -0.165
-     - +0.001 / +0.002
      - +0.001 / +0.001
+     - -0.143 / -0.147
+     - +0.000 / +0.001
+     - +0.000 / +0.003
    * - Revision B, tt
-     - +0.001 / +0.001
      - +0.001 / +0.002
-     - -0.089 / -0.091
      - +0.001 / +0.001
-     - +0.001 / +0.001
+     - -0.081 / -0.082
+     - +0.001 / +0.002
+     - +0.001 / +0.003
    * - Revision B, ff
-     - +0.001 / +0.000
      - +0.001 / +0.001
-     - -0.059 / -0.061
+     - +0.001 / +0.000
+     - -0.054 / -0.056
      - +0.000 / +0.001
-     - +0.000 / +0.001
+     - +0.001 / +0.002
 
-Inputs agree with the block to within about 10 ps either way. Every output reads worse in the model, by up
-to 0.245 ns at ss (``ddr_awaddr[29]``, hold), 0.135 ns at tt (``ddr_araddr[24]``, setup)
-and 0.091 ns at ff (``ddr_awaddr[23]``, setup), in both revisions. Flat timing credits
-the clock path that an output's register shares with the reference register. The
-model has a single clock pin and cannot see that shared path. The ``reg_`` outputs, on
-the short ``cfg_clk`` tree, lose at most 0.064 ns.
+Inputs agree with the block to within 4 ps either way, except the bound from
+``scan_en`` into ``cfg_clk``, which the model reads up to 16 ps worse. Every output reads
+worse in the model, by up to 0.306 ns at ss, 0.170 ns at tt and 0.115 ns at ff
+(``ddr_rready``, setup), in both revisions and at both grades. Flat timing credits the
+clock path that an output's register shares with the reference register. The model has a
+single clock pin and cannot see that shared path. The ``reg_`` outputs, on the short
+``cfg_clk`` tree, lose at most 0.137 ns.
 
 What is estimated or not signed off
 -----------------------------------

@@ -5,9 +5,16 @@ foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 set corner $::env(VIEW_CORNER)
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $::env(VIEW_DIR)/mseq_$corner.spef
+# Given VIEW_SPEF, the session times that corner's shipped parasitics and
+# writes the model alone.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set spef $::env(VIEW_SPEF)
+} else {
+  set spef $::env(VIEW_DIR)/mseq_$corner.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+  write_spef $spef
+}
 
 # HAND-OFF NETLIST
 # The antenna diodes are deleted before the model is timed, because the
@@ -19,7 +26,7 @@ set diodes [lmap inst [[ord::get_db_block] getInsts] {
   $inst getName
 }]
 if {[llength $diodes]} { delete_instance [get_cells $diodes] }
-read_spef $::env(VIEW_DIR)/mseq_$corner.spef
+read_spef $spef
 
 # TIMING MODEL
 # The constraints come without their driving cells, which the model would

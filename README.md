@@ -283,8 +283,9 @@ project's own checks.
 revb`), writes the hand-off views, runs the project's own checks on each final layout
 and then the whole sign-off of each. `make views` writes the hand-off views of both
 revisions to `build/views/base` and `build/views/revb` (GDS, LEF, a Liberty model and
-SPEF for each corner with the constraints to use it with, netlist, plain SDC for each
-mode, the list of spare cells), and `make check-models` holds each model to flat timing.
+SPEF for each corner with the constraints to use it with at each grade, netlist, plain
+SDC for each mode and grade, the list of spare cells), and `make check-models` holds
+each model to flat timing at both grades.
 `make power-breakdown POWER_RUN=build/signoff/mseq` sums sign-off's power table by unit
 and class, lists the clock gates and the flops behind them, and estimates the savings of
 further gating from the enable census that `make enable-census` takes in the workload
