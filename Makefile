@@ -51,11 +51,13 @@ help:
 	@echo "make power-breakdown   sign-off's power of POWER_RUN by unit and class, with gating estimates"
 	@echo "make check-gated-branches       the branches that sign-off's coverage leaves out, proved unreachable"
 	@echo "make check-gated-branches-case  a narrowed gate enable, which must fail"
+	@echo "make check-align-index       the aligner's entry indices, proved below the arrays' size"
+	@echo "make check-align-index-case  a ticket that wraps one entry late, which must fail"
 
 # LANDING CHECKS
 ci: bench-ci bench-ci-80 sim-wrap sim-held sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
   scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case check-gated-branches check-gated-branches-case \
-  equiv-rtl13 equiv-rtl13-cases
+  check-align-index check-align-index-case equiv-rtl13 equiv-rtl13-cases
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock
@@ -81,7 +83,7 @@ early: $(PLACE_DEF)
 signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
 	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate $(BUILD)/equiv_rtl13 \
-	  $(BUILD)/gated_branches $(BUILD)/grade
+	  $(BUILD)/gated_branches $(BUILD)/align_index $(BUILD)/grade
 	$(MAKE) final
 	$(MAKE) revb
 	$(MAKE) views
@@ -90,6 +92,7 @@ signoff:
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
 	$(MAKE) check-revb congestion
 	$(MAKE) equiv-rtl13 equiv-rtl13-cases equiv-rtl13-mutant check-gated-branches check-gated-branches-case
+	$(MAKE) check-align-index check-align-index-case
 	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-deposit-case sim-gate-verilator sim-gate-states \
 	  sim-gate-states-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
 	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-verilator sim-gate-states GATE_NETLIST=$(REVB_NETLIST) \
@@ -224,6 +227,57 @@ $(GATED_DIR)/case/pass: $(GATED_CASE) $(GATED_CASE:.patch=.expected) $(RTL_FILES
 	patch -s -p1 -d $(@D) < $<
 	! $(call GATED_PROOF,$(@D)/proof) --source $(@D) > $(@D)/proof.log
 	grep '^FAIL' $(@D)/proof.log | cut -d' ' -f1-2 | diff - $(GATED_CASE:.patch=.expected)
+	touch $@
+
+# ALIGNER INDICES
+# The aligner's five-entry arrays are indexed by the entry bits of four-bit
+# tickets, which can reach 7. scripts/align_index.py lists every read and
+# write in the RTL that can index past the end of an array, adds an assertion
+# on each index to a copy of the RTL with the invariants of
+# scripts/align_index.sv, and Yosys proves them all together by induction
+# from reset. The reset pins are low in steps 1 and 2 and free after them,
+# and scan_en and test_mode are held low. A write is checked on the path to
+# its statement, a continuous read in the cycles that store its value
+# (ALIGN_INDEX_GUARD).
+#
+# The reads are also searched without the guard, with the reset pins held
+# high after step 2, so that the core leaves reset at step 5. Their traces
+# are listed as OPEN and do not fail the check.
+#
+# The nets in ALIGN_INDEX_FREE take any value in every cycle, which can only
+# add states. With the list empty the proof covers the whole core and takes
+# about seven minutes and 4 GB.
+ALIGN_INDEX_DIR := $(BUILD)/align_index
+ALIGN_INDEX_GUARD := select_active || select_valid
+ALIGN_INDEX_FREE := $(addprefix u_align.,tick desc_active desc_request desc_span desc_offset desc_fraction \
+  query_first_ready query_second_ready fetch_lap fetch_burst read_data session ctrl_output)
+ALIGN_INDEX_CASE := tests/cases/align_ticket_wraps_late.patch
+ALIGN_INDEX_PROOF = python3 -B scripts/align_index.py $(1) --unit rtl/mseq_align.sv --snippet scripts/align_index.sv \
+  --read-guard '$(ALIGN_INDEX_GUARD)' --free $(ALIGN_INDEX_FREE) --files design.json \
+  --cells scripts/enable_census_cells.sv --num-tags $(NUM_TAGS) --jobs 4
+ALIGN_INDEX_SCRIPTS := scripts/align_index.py scripts/align_index.sv scripts/gated_branches.py \
+  scripts/enable_census_cells.sv
+
+.PHONY: check-align-index check-align-index-case
+check-align-index: $(ALIGN_INDEX_DIR)/pass
+check-align-index-case: $(ALIGN_INDEX_DIR)/case/pass
+
+$(ALIGN_INDEX_DIR)/pass: $(RTL_FILES) $(ALIGN_INDEX_SCRIPTS)
+	rm -rf $(@D)/proof && mkdir -p $(@D)
+	$(call ALIGN_INDEX_PROOF,$(@D)/proof) --unguarded > $(@D)/proof.log || { grep FAIL $(@D)/proof.log; exit 1; }
+	grep -E '^(OPEN|NOTE)' $(@D)/proof.log || true
+	touch $@
+
+# The case wraps the ticket's entry after 5 instead of 4, and every index
+# check must fail with a trace from reset, as must the invariants on the
+# tickets.
+$(ALIGN_INDEX_DIR)/case/pass: $(ALIGN_INDEX_CASE) $(ALIGN_INDEX_CASE:.patch=.expected) $(RTL_FILES) \
+  $(ALIGN_INDEX_SCRIPTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $<
+	! $(call ALIGN_INDEX_PROOF,$(@D)/proof) --source $(@D) > $(@D)/proof.log
+	grep '^FAIL' $(@D)/proof.log | cut -d' ' -f1-2 | diff - $(ALIGN_INDEX_CASE:.patch=.expected)
 	touch $@
 
 # SPEED GRADES
