@@ -10,7 +10,8 @@ C1 to C10 come from the closure of the base revision: a review of the tag releas
 fixed A2, the protocol model, and bench runs written from the specification. Rows R1 to
 R6 come from the review of release 1.0, R7 to R13 from that of release 1.1, R14 to
 R20 from that of release 1.2 and the work on release 1.3, R21 to R32 from that of
-release 1.3 and the work on release 2.0, and R33 to R41 from the work on release 2.1.
+release 1.3 and the work on release 2.0, R33 to R41 from the work on release 2.1, and
+R42 to R45 from the review of release 2.1 and the work on release 3.0.
 
 Testbench runs are named as the testbench names them (workload, limit_jumps,
 boundaries, delay_limits, errors, overflow, table, resets, reset_random, register,
@@ -716,3 +717,45 @@ burst_wrap).
        are elaborated with such reads given 0, so the claim holds under that rule in
        both.
      - Run 30
+   * - R42
+     - Row R41 left open whether the aligner reads past the end of its five-entry
+       arrays, whose indices are the entry bits of four-bit tickets and can reach 7.
+     - Low
+     - None in the RTL. ``make check-align-index`` finds 14 lines that can index past
+       the end, all in the aligner (six flag writes, eight reads), and proves by
+       induction from reset, with ``scan_en`` and ``test_mode`` low, that each index
+       stays below 5 whenever a write takes place or a read's value is stored. Seven
+       invariants are proved with it. Outside those cycles the select stage can hold
+       power-up contents and the reads do pass the end, listed as OPEN with traces, but
+       no register takes their value, so the rule of row R41 changes no register.
+     - ``make check-align-index`` and its case align_ticket_wraps_late (CI, ``make
+       signoff``), run 32
+   * - R43
+     - The gate-level runs in Verilator and the comparison of the two simulators' states
+       did not run for release 2.1. Run again, the comparison failed on a new netlist:
+       its expected result was release 1.3's exact list of differing bits, which
+       follows the random values each simulator draws.
+     - Low
+     - The comparison now asks for the first difference at the cycle of the first load
+       of the sample data and only in the compressor's beat register, and the kit-model
+       case must fail that rule. Both run on both final netlists in ``make signoff``.
+     - ``make sim-gate-verilator sim-gate-states sim-gate-states-case``, runs 32 and 33
+   * - R44
+     - Sign-off's timing reports were not in the repository. They keep the five worst
+       paths of each path group, so the worst ten setup paths of a run need not all be
+       in them.
+     - Low
+     - ``make signoff-excerpts`` writes the worst ten setup and five hold paths of each
+       configuration's reports, says where a group's reported paths run out, and times
+       the worst ten setup ends again from sign-off's parasitics and constraints. The
+       excerpts of release 3.0 are committed with run 33.
+     - Run 33
+   * - R45
+     - The root delay stage aims at the tree check's 3.5 ns through the router's own
+       timer, which read the mean 0.10 ns below the check on release 2.0's base and
+       0.03 ns below it on the 80 MHz base. The tree check's window is now 0.05 ns.
+     - Medium
+     - The stage's target (3.47 ns) is set for this layout and sizes the last two root
+       buffers together. The tree check fails any layout outside 3.45 to 3.55 ns, so a
+       layout whose offset moves is caught, not shipped.
+     - ``make check-clock-tree``, run 32

@@ -489,3 +489,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.566
      - base placement
+   * - `32 <32_grade_80.rst>`_ 80 MHz build, base
+     - 6eba2f0
+     - sign-off at 80 MHz, every check but record passed (no rows yet)
+     - +1.155 at 12.5 ns; +1.655 at 13.333 ns (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - not measured
+     - 0 (sign-off)
+     - 0.560
+     - 45.45% (final layout)
+   * - `32 <32_grade_80.rst>`_ 80 MHz build, revision B
+     - 6eba2f0
+     - sign-off at 80 MHz, every check but record passed (no rows yet)
+     - +0.280 at 12.5 ns; +0.657 at 13.333 ns (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - not measured
+     - 0 (sign-off)
+     - 0.560
+     - base placement

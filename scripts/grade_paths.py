@@ -34,8 +34,10 @@ def end_kind(pin):
     name = pin.rsplit("/", 1)[1]
     if ".u_macro" in pin:
         return "SRAM pin"
-    if name in ("GATE", "SCE"):
+    if name == "GATE":
         return "clock gate"
+    if name == "SCE":
+        return "scan enable"
     if name in ("RESET_B", "SET_B"):
         return "register reset"
     return "register"
