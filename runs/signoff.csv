@@ -4,35 +4,72 @@ mseq,bench_in_samples_per_cycle,4
 mseq,bench_out_samples_per_cycle,4
 mseq,bench_window_end_ns,55902.8
 mseq,bench_window_start_ns,15900.8
-mseq,cell_area_um2,564319
+mseq,cell_area_um2,560380
 mseq,core_area_um2,8.04314e+06
 mseq,die_area_um2,8.1696e+06
-mseq,excepted_endpoints,854
+mseq,excepted_endpoints,862
 mseq,exceptions,15
-mseq,hold_slack_ns,0.117765
+mseq,hold_slack_ns,0.109834
 mseq,max_delays_ns,13.333
 mseq,period_ns,13.333
-mseq,power_mw,113.515
-mseq,setup_slack_ns,0.680618
-mseq,synth_cells,30273
-mseq,timed_endpoints,67790
-mseq,wire_length_um,3.02198e+06
+mseq,power_mw,113.282
+mseq,setup_slack_ns,1.65532
+mseq,synth_cells,30165
+mseq,timed_endpoints,67454
+mseq,wire_length_um,3.01627e+06
 mseq-revb,bench_cycles,4392
 mseq-revb,bench_in_samples_per_cycle,4
 mseq-revb,bench_out_samples_per_cycle,4
 mseq-revb,bench_window_end_ns,55902.8
 mseq-revb,bench_window_start_ns,15900.8
-mseq-revb,cell_area_um2,566088
+mseq-revb,cell_area_um2,563130
 mseq-revb,core_area_um2,8.04314e+06
 mseq-revb,die_area_um2,8.1696e+06
-mseq-revb,disturbance_pct,0.739998
-mseq-revb,excepted_endpoints,854
+mseq-revb,disturbance_pct,1.44246
+mseq-revb,excepted_endpoints,862
 mseq-revb,exceptions,15
-mseq-revb,hold_slack_ns,0.117959
+mseq-revb,hold_slack_ns,0.109854
 mseq-revb,max_delays_ns,13.333
 mseq-revb,period_ns,13.333
-mseq-revb,power_mw,114.359
-mseq-revb,setup_slack_ns,0.496172
-mseq-revb,synth_cells,30273
-mseq-revb,timed_endpoints,67790
-mseq-revb,wire_length_um,3.18719e+06
+mseq-revb,power_mw,114.113
+mseq-revb,setup_slack_ns,0.657318
+mseq-revb,synth_cells,30165
+mseq-revb,timed_endpoints,67454
+mseq-revb,wire_length_um,3.18245e+06
+mseq-80,bench_cycles,4414
+mseq-80,bench_in_samples_per_cycle,4
+mseq-80,bench_out_samples_per_cycle,4
+mseq-80,bench_window_end_ns,52681.2
+mseq-80,bench_window_start_ns,15181.2
+mseq-80,cell_area_um2,560380
+mseq-80,core_area_um2,8.04314e+06
+mseq-80,die_area_um2,8.1696e+06
+mseq-80,excepted_endpoints,862
+mseq-80,exceptions,15
+mseq-80,hold_slack_ns,0.109834
+mseq-80,max_delays_ns,12.5
+mseq-80,period_ns,12.5
+mseq-80,power_mw,117.593
+mseq-80,setup_slack_ns,1.15532
+mseq-80,synth_cells,30165
+mseq-80,timed_endpoints,67454
+mseq-80,wire_length_um,3.01627e+06
+mseq-revb-80,bench_cycles,4414
+mseq-revb-80,bench_in_samples_per_cycle,4
+mseq-revb-80,bench_out_samples_per_cycle,4
+mseq-revb-80,bench_window_end_ns,52681.2
+mseq-revb-80,bench_window_start_ns,15181.2
+mseq-revb-80,cell_area_um2,563130
+mseq-revb-80,core_area_um2,8.04314e+06
+mseq-revb-80,die_area_um2,8.1696e+06
+mseq-revb-80,disturbance_pct,1.44246
+mseq-revb-80,excepted_endpoints,862
+mseq-revb-80,exceptions,15
+mseq-revb-80,hold_slack_ns,0.109854
+mseq-revb-80,max_delays_ns,12.5
+mseq-revb-80,period_ns,12.5
+mseq-revb-80,power_mw,118.473
+mseq-revb-80,setup_slack_ns,0.28032
+mseq-revb-80,synth_cells,30165
+mseq-revb-80,timed_endpoints,67454
+mseq-revb-80,wire_length_um,3.18245e+06
