@@ -95,7 +95,8 @@ met4 straps 1.6 um wide at a 27.14 um pitch in the standard-cell areas, and the 
 straps, which also drop onto the SRAMs' met4 rings. Signals use met1 to met4 only.
 
 Fed at all its met5 pin shapes, the block's own static drop on the sign-off workload is
-0.039% (0.70 mV) on the worse rail in both revisions (release 2.0), against the specification's 3% per rail. That is the block's share
+0.039% (0.70 mV) on the worse rail in both revisions at 75 MHz and 0.040% (0.72 mV) at 80
+MHz (run 33), against the specification's 3% per rail. That is the block's share
 only: the chip grid's drop adds to it, so the chip can spend nearly all of the 3% above
 the block. The SRAMs are taken at 5 mW each, as the specification's limits take them.
 
@@ -105,55 +106,55 @@ Power on the workload
 Sign-off simulates the bench run workload (full rate both ways, 4 samples per cycle) on
 the final netlist with its parasitics at tt_025C_1v80. From release 2.0 on most
 register groups and every SRAM port have their own clock gate, which took a third off
-the block's power. Figures in mW, from sign-off's power table (runs 26 and 29):
+the block's power. Figures in mW, from sign-off's power table (run 33):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Base 1.3
-     - Base 2.0
-     - Revision B 1.3
-     - Revision B 2.0
+     - Base, 75 MHz
+     - Base, 80 MHz
+     - Revision B, 75 MHz
+     - Revision B, 80 MHz
    * - Flops
-     - 37.2
      - 14.0
-     - 37.2
+     - 15.0
      - 14.0
+     - 15.0
    * - Clock gates
-     - 3.2
-     - 5.5
-     - 3.2
-     - 5.5
+     - 5.2
+     - 5.6
+     - 5.2
+     - 5.6
    * - Clock tree buffers and inverters
-     - 17.3
-     - 11.3
-     - 17.3
-     - 11.3
+     - 10.9
+     - 11.7
+     - 10.9
+     - 11.7
    * - Hold buffers and other logic
-     - 13.1
-     - 10.2
-     - 13.9
-     - 11.1
+     - 10.7
+     - 11.5
+     - 11.6
+     - 12.3
    * - SRAMs, their Liberty (clock pins)
-     - 39.2
      - 22.4
-     - 39.2
+     - 23.9
      - 22.4
+     - 23.9
    * - SRAMs, the specification's 5 mW each
      - 50.0
      - 50.0
      - 50.0
      - 50.0
    * - Total
-     - 160.0
-     - 113.5
-     - 160.8
-     - 114.4
+     - 113.3
+     - 117.6
+     - 114.1
+     - 118.5
 
 The SRAMs' share rests on the kit's typical-only view and the 5 mW figure, so the total
 is an estimate, and sign-off leaves glitch power out. The chip's own estimate should
-take the 2.0 figures with the workload's activity: at lower rates the gated groups load
+take the figures of its grade with the workload's activity: at lower rates the gated groups load
 less often and the block draws less.
 
 Clocks
@@ -191,7 +192,7 @@ check-clock-tree``). The clock gates, 1,714 copies on ``core_clk`` and 9 on ``cf
 the layouts built at 80 MHz, are nodes of the tree and are given apart. The 20 SRAM clock
 pins each sit behind their port's gate. Both revisions have the same tree.
 
-.. list-table:: Core clock tree, measured (base, layout built at 80 MHz)
+.. list-table:: Core clock tree, measured (base, layout built at 80 MHz, run 33)
    :header-rows: 1
 
    * - Corner
@@ -639,7 +640,7 @@ than 10 ps better than the block anywhere, or has no path where the block has on
 revisions pass at every corner and at both grades, with 1,398 checks each. The table
 gives the worst difference, model slack minus flat slack, over each interface's inputs
 and outputs. A positive figure is a model that reads better than the block, and a
-negative one pessimism. The figures are from the layouts built at 80 MHz. The two grades
+negative one pessimism. The figures are from the layouts built at 80 MHz (run 33). The two grades
 give the same figures to the picosecond, although the flat setup slacks of the 80 MHz
 grade are up to 0.833 ns smaller.
 
