@@ -509,3 +509,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.560
      - base placement
+   * - `33 <33_release_3_0.rst>`_ make signoff and release, base
+     - 1f290a0
+     - sign-off at both grades, SIGNOFF PASS; --release at 80 MHz SIGNOFF PASS
+     - +1.155 at 12.5 ns; +1.655 at 13.333 ns
+     - 0
+     - +0.110
+     - 0 at the west mouth (2 edges elsewhere)
+     - 0 (sign-off)
+     - 0.560
+     - 45.45% (final layout)
+   * - `33 <33_release_3_0.rst>`_ make signoff and release, revision B
+     - 1f290a0
+     - sign-off at both grades, SIGNOFF PASS; --release at 80 MHz SIGNOFF PASS
+     - +0.280 at 12.5 ns; +0.657 at 13.333 ns
+     - 0
+     - +0.110
+     - 1 at the west mouth (1 track)
+     - 0 (sign-off)
+     - 0.560
+     - base placement

@@ -6,16 +6,17 @@ input, compresses them in blocks of twelve, writes them into a ring buffer in DD
 through a 128-bit AXI4 master, reads them back along a piecewise-linear delay trajectory
 and hands them to the interpolator on a 128-bit AXI4-Stream output, with the fractional
 delay in TUSER. The block is built in sky130 (sky130_fd_sc_hd cells and ten sky130 SRAM
-macros) for 75 MHz, flat, on a notched outline under the DDR controller. It ships in two
+macros), flat, on a notched outline under the DDR controller. It ships in two
 revisions: the base, and revision B, an ECO on the base's routed database that moves the
-sample output to the south edge and meets tighter port budgets. Release 2.0 respins
-every layer of both revisions with clock gates on most register groups and every SRAM
-port, which takes the workload's power from 160 mW to 113 mW. Release 2.1 proves that
-gated RTL equal to release 1.3's and closes the bench's open items, on the same layouts.
+sample output to the south edge and meets tighter port budgets. Each revision has one
+layout, signed off in two speed grades: 75 MHz, the specification's, and 80 MHz, for the
+emulator's faster model. Release 2.0 added clock gates on most register groups and every
+SRAM port, release 2.1 proved that RTL equal to release 1.3's, and release 3.0 builds
+both revisions anew at 12.5 ns.
 
 ![Routed layout](doc/images/mseq_routed.png)
 
-The routed base of release 2.0 (run 29's layout): macros (pink), standard cells (grey),
+The routed base of release 3.0 (run 33's layout): macros (pink), standard cells (grey),
 and met3 (green) and met4 (red) wires, drawn by `make picture`.
 
 ![Clock gates](doc/images/mseq_gates.png)
@@ -26,118 +27,153 @@ gates in front of SRAM clock pins. Blue-grey flops run on the ungated clock and 
 are other cells. The right panel enlarges the yellow window, with a line from each copy
 to each of its flops.
 
-## Release 2.1
+## Release 3.0
 
-Release 2.1 is the commit of this README. It changes neither the RTL nor a layout: its
-layouts are release 2.0's, rebuilt by one `make signoff` from a clean clone of commit
-e755cb6, standing in the project's folder where sign-off's lock check finds the
-locked copies (run 31), and both revisions' final DEFs are identical to run 29's:
+Release 3.0 is the commit of this README. Its layouts were built at the 80 MHz grade and
+are signed off at both grades by one `make signoff` from a clean clone of commit
+1f290a0, standing in the project's folder where sign-off's lock check finds the
+locked copies (run 33). The RTL is release 2.1's.
 
-| Final DEF | Run 29 (release 2.0) | Run 31 (release 2.1) |
+| Configuration | `make signoff` (run 33) | `signoff run --release` (run 33) |
 |---|---|---|
-| Base, md5 | e7fca6bb0ba1138ba07d81137b45dc2a | e7fca6bb0ba1138ba07d81137b45dc2a (identical) |
-| Revision B, md5 | 9a4c393ec8deb8c26ee5b430e2771752 | 9a4c393ec8deb8c26ee5b430e2771752 (identical) |
+| `signoff/mseq.toml`, base, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) | not run (75 MHz) |
+| `signoff/mseq_revb.toml`, revision B, 75 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | not run (75 MHz) |
+| `signoff/mseq_80.toml`, base, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (23 min) |
+| `signoff/mseq_revb_80.toml`, revision B, 80 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | SIGNOFF PASS, 31 checks (24 min) |
 
-| Configuration | `make signoff` (run 31) | `signoff run --release` (run 31) |
-|---|---|---|
-| `signoff/mseq.toml`, base | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (27 min) |
-| `signoff/mseq_revb.toml`, revision B | SIGNOFF PASS, 31 checks (lock, frozen and record included) | SIGNOFF PASS, 31 checks (25 min) |
+Both final DEFs are identical to those of run 32's build (base md5
+042ce7c34f075e8f38fdec109d38c5ff, revision B b47196159d59c47c27b4e570cdf8d350; sha256 in
+run 33). `make signoff` built the layouts and views and ran the project's own checks in
+about 57 min. Its first sign-off runs then stopped when the machine's disk filled with
+the build folders of this session's earlier work ("No space left on device"), with no
+check failed on its own; after those stale folders were deleted, the same sign-off rule
+of the Makefile ran again in the same clone and build folder and took 48 min for the
+four configurations, two at a time. CI (`.ci/run`, clean clone of 1f290a0, empty HOME)
+passed in 20 min 55 s. `runs/signoff.csv` was renewed with `--record` for all four
+configurations before the run, because the new layouts moved the 75 MHz figures and the
+80 MHz configurations had none (run 33). The commits after 1f290a0 change only `doc/`,
+`runs/` and this file. Nothing stands in `signoff/pending`.
 
-`make signoff` took 94 min. The commits after e755cb6 change only `doc/`,
-`runs/`, this file and one comment in `tb/mseq_tb_tests.svh`, which changes no run. CI (`.ci/run`, clean clone of e755cb6, empty HOME) passed in
-19 min 39 s. Nothing stands in `signoff/pending`. `runs/signoff.csv` is release 2.0's:
-none of its figures moved, and coverage and mutant figures are not among them.
+Changes since release 2.1 (e4f8e4a), in runs 32 and 33:
 
-Changes since release 2.0 (5bcc57e), in runs 30 and 31:
+- The 80 MHz grade: a section of the specification (Speed grades), a limits file for each
+  revision that comes ahead of the specification's, two sign-off configurations that
+  judge the same layouts with the bench at 12.5 ns, and constraints at 12.5 ns with
+  every `core_clk` budget at its share of the cycle.
+- Both revisions built anew from the unchanged RTL, with synthesis, placement and repair
+  at 12.5 ns. Release 2.1's layouts missed the grade at one end, the AR address adder,
+  by 0.152 ns (run 32); synthesis at 12.5 ns mapped the design with 66 full adders
+  where it had 85, and that path now has +1.72 ns.
+- The core clock's mean insertion re-centred to 3.5 ns within 0.05 ns: the root delay
+  stage sizes the last two root buffers together (3.503 ns, was 3.576 ns).
+- The 75 MHz configurations gained goals for workload power and revision B's setup
+  margin, and runs/signoff.csv holds all four configurations' figures.
+- Views at both grades, one Liberty model a corner for both, each checked against flat
+  timing at both grades; the integration notes give each grade's budgets and views.
+- The aligner's entry indices are proved below the arrays' size (`make
+  check-align-index`, review row R42).
+- The gate-level Verilator runs and the comparison of the simulators' states run on both
+  final netlists in `make signoff` (row R43). Excerpts of sign-off's timing reports are
+  committed for each revision and grade (row R44).
+- The analysis of the next grade, below.
 
-- Release 1.3's RTL is proved equal to the present RTL (`make equiv-rtl13`, in CI and
-  `make signoff`): every unit and the top, every register paired by name, every clock
-  gate read as the load enable of its flops, and the SRAMs as a cycle model that holds
-  read data while a port is deselected. 24 jobs, all equivalent. The gate cell is
-  checked apart in the four-state simulator, and a narrowed gate enable, a port gated on
-  the other port's enable and a gate without its latch each fail.
-- Branch coverage 99.3% (was 96.2%). The hold arms of gated register groups are proved
-  unreachable (`make check-gated-branches`) and left out of sign-off's coverage with that
-  reason; delay_limits now runs a read lead past one ring.
-- Bench: the AR-wait check now judges every read named by an RLAST and is reached by the
-  new run held_responses, which also holds back the last beat of every burst for 600
-  cycles while writes wait on the same bank and checks the write bound (review rows C9,
-  R8). Run resets ends with a reset pulse between two clock edges in test mode, which
-  catches the lost reset of the segment read-back. Bad design cases ar_read_not_due,
-  write_bank_any and seg_readback_no_reset fail in CI. No check was removed or
-  loosened, and the reference model is unchanged.
-- Sign-off's mutant check catches 29 of 30 and 20 of 20 (was 29 and 19). The SRAM read
-  port's chip select stuck selected, which sign-off sets aside, is proved equivalent
-  outside scan (`make equiv-rtl13-mutant`). The survivor, the aligner's capture flag
-  without its reset, shows only at output data that the specification leaves undefined
-  (Open, below).
-- The specification says what a reset does in test mode, and that the core's read-data
-  hold register is reloaded by every access rather than cleared (review rows R36, R40).
-- Every bench run passes on both revisions' final netlists in the four-state simulator,
-  in `make signoff`, with each run's time listed (1 to 10 s).
-
-Release 2.0 stays buildable from commit 5bcc57e, whose README gives its runs (27 to 29)
-and changes. Release 1.3 is commit 407a5c7 (runs 25 and 26), release 1.2 8d4e21d,
-release 1.1 115c2fb and release 1.0 81fbbf8.
+Release 2.1 stays buildable from commit e4f8e4a, whose README gives its runs (30 and
+31). Release 2.0 is commit 5bcc57e, release 1.3 407a5c7, release 1.2 8d4e21d, release
+1.1 115c2fb and release 1.0 81fbbf8.
 
 ## Power
 
-Sign-off's power on the workload at tt_025C_1v80, in mW (runs 26 and 29):
+Sign-off's power on the workload at tt_025C_1v80, in mW, by class (`make
+power-breakdown`, run 33):
 
-| Group | Base 1.3 | Base 2.0 | Revision B 1.3 | Revision B 2.0 |
-|---|---|---|---|---|
-| Flops | 37.2 | 14.0 | 37.2 | 14.0 |
-| Clock gates | 3.2 | 5.5 | 3.2 | 5.5 |
-| Clock tree buffers and inverters | 17.3 | 11.3 | 17.3 | 11.3 |
-| Hold buffers and other logic | 13.1 | 10.2 | 13.9 | 11.1 |
-| SRAMs, their Liberty (clock pins) | 39.2 | 22.4 | 39.2 | 22.4 |
-| SRAMs, the specification's 5 mW each | 50.0 | 50.0 | 50.0 | 50.0 |
-| Total | 160.0 | 113.5 | 160.8 | 114.4 |
-| Against release 1.3 | | -29.0% | | -28.9% |
+| Class | Base 2.0, 75 MHz | Base 3.0, 75 MHz | Base 3.0, 80 MHz | Revision B 2.0, 75 MHz | Revision B 3.0, 75 MHz | Revision B 3.0, 80 MHz |
+|---|---|---|---|---|---|---|
+| Flops | 14.0 | 14.0 | 15.0 | 14.0 | 14.0 | 15.0 |
+| Clock gates | 5.5 | 5.2 | 5.6 | 5.5 | 5.2 | 5.6 |
+| Clock tree buffers and inverters | 11.3 | 10.9 | 11.7 | 11.3 | 10.9 | 11.7 |
+| Hold buffers and other logic | 10.2 | 10.7 | 11.5 | 11.1 | 11.6 | 12.3 |
+| SRAMs, their Liberty (clock pins) | 22.4 | 22.4 | 23.9 | 22.4 | 22.4 | 23.9 |
+| SRAMs, the specification's 5 mW each | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 |
+| Total | 113.5 | 113.3 | 117.6 | 114.4 | 114.1 | 118.5 |
+| Against the revision's release 2.0 at 75 MHz | | -0.2% | +3.6% | | -0.3% | +3.6% |
 
-The target is 15% below release 1.3: at most 136.0 mW for the base and 136.7 mW for
-revision B. The breakdown of release 1.3 and the estimate of each change are in run 27
-and the design plan (section Power); the measure beside each estimate is in run 28.
+At 75 MHz power may rise at most 5% above release 2.0's, to 119.2 mW for the base and
+120.1 mW for revision B, and at 80 MHz the limits are 136.0 and 136.7 mW. At 75 MHz neither revision rises: in
+each revision the new layout's clock gates and tree take 0.7 mW less and its other
+logic 0.5 mW more. At 80 MHz every class but the
+specification's SRAM figure grows with the clock, by 6.7%.
 
 ## Targets and results
 
-Figures are sign-off's, from the whole runs of `make signoff` in run 31, with extracted
+Figures are sign-off's, from the whole runs of `make signoff` in run 33, with extracted
 parasitics and 5% derates, unless a row says otherwise. The project's own checks ran in
-the same `make signoff`. The layouts are run 29's, and so are their figures.
+the same `make signoff`. Both grades judge the same layout of each revision.
 
-| Target | Specification | Base | Revision B | Source |
-|---|---|---|---|---|
-| Setup at ss_100C_1v60, 75 MHz (13.333 ns) | met, with the revision's budgets | +0.681 ns | +0.496 ns | sign-off |
-| Revision B's setup margin | +0.15 ns in sign-off, no end negative in the flow's timing at ss or ff | not set | +0.496 ns; flow +0.485 ns | sign-off, revision B's final report |
-| Hold at ff_n40C_1v95, both modes | met | +0.118 ns | +0.118 ns | sign-off |
-| Setup in the flow's own timing, both modes, ss and ff | met | +0.68 ns (against revision B's budgets) | +0.485 ns | the flow's final reports |
-| Slew and load limits, clock-pin slew at tt under 150 ps | met | met | met | sign-off electrical and clocks |
-| AXI4 master budget, input and output | 6.0 ns; 7.3 ns | met | met | sign-off (port budgets) |
-| Sample output budget | 5.3 ns; 6.7 ns | met | met | sign-off (port budgets) |
-| Sample input 5.3 ns, register port 16 ns, shift 40% | met | met | met | sign-off (port budgets) |
-| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.1 ns | 3.576 ns | 3.575 ns | clock tree script |
-| Sink window at ss | 0.6 ns | 0.420 ns | 0.421 ns | clock tree script |
-| Utilization (cells, taps, macros over the notched core) | 46% (the outline's sizing) | 45.50% of the final layout, inside the check's 42.0 to 46.5% | base placement | floorplan check |
-| Spare pool | 60 clusters, spread by unit | 60 clusters, 900 cells, all free | the same, in place | `mseq_spares.csv` of `make views` |
-| Scan | eight chains, every flop in one | 11,536 flops in 8 chains | the same chains | floorplan check, scan shift |
-| Outline (die area, width, height), pin sides and order | 8,169,600 um2, 2,960 um, 2,760 um | met | met | sign-off goals, frozen, own pin check |
-| Static IR drop per rail, 5 mW per SRAM | 3% | 0.039% (0.70 mV) | 0.039% | sign-off, fed at the met5 pins |
-| Power on the workload, tt | at most 136.0 mW (base), 136.7 mW (revision B) | 113.5 mW | 114.4 mW | sign-off (estimate) |
-| Liberty models against flat timing, every port bit, setup and hold, three corners | model never more than 10 ps better | met (0 misses) | met (0 misses) | `make check-models` |
-| Throughput, input and output | 4.0 samples per cycle each | 4.0 and 4.0 | 4.0 and 4.0 | bench run workload |
-| Full rate up to a read latency of | under 24 x NUM_TAGS (648) | 647 cycles | same RTL | bench run tag_limit |
-| Burst counts across their wrap | no beat lost | burst_wrap passes | burst_wrap passes | RTL in both simulators; each final netlist at gate level |
-| Standard cells | about 35,000 | 30,273 after synthesis (sign-off's count) | same netlist | synthesis, NUM_TAGS 27 |
-| Read tags | 16 to 32 accepted | 27 | 27 | the specification's slot analysis |
-| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | none | 0.74% (123, 7, 126, 76) | sign-off goal |
-| Gcell edges over the routing reserve, every net routed again (west mouth) | none at the mouth | 4 (0), was 35 (14) | 3 (0), was 35 (17) | `make congestion`, runs 26 and 29 |
-| Coverage, lines and branches | 90% | 99.8% and 99.3% (were 99.5% and 96.2%) | same bench | sign-off, run 31 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (were 29 and 19); the survivor is listed under Open | same bench | sign-off, run 31 |
-| Release 1.3's RTL against the present RTL | a decided proof of every unit | 24 jobs equivalent, registers paired, clock gates as enables, SRAMs modelled | same RTL | `make equiv-rtl13`, run 30 |
-| Every bench run on the final netlist, four-state | pass | 17 of 17 | 17 of 17 | `make sim-gate sim-gate-wrap`, run 31 |
+| Target | Specification | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Source |
+|---|---|---|---|---|---|---|
+| Setup at ss_100C_1v60 | met, with the grade's and revision's budgets | +1.655 ns | +1.155 ns | +0.657 ns | +0.280 ns | sign-off |
+| Revision B's setup margin at 75 MHz | +0.15 ns | | | +0.657 ns | | sign-off goal |
+| Hold at ff_n40C_1v95, both modes | met | +0.110 ns | +0.110 ns | +0.110 ns | +0.110 ns | sign-off |
+| Setup and hold in the flow's own timing, both modes, ss and ff | no negative end | +0.57 ns setup against revision B's 80 MHz budgets, which bind every path tighter | same layout | +0.366 ns setup, +0.019 ns hold, at 80 MHz | same layout | the flow's final reports |
+| AXI4 master budget, in and out | 6.0, 5.625, 7.3, 6.844 ns | met | met | met | met | sign-off (port budgets) |
+| Sample output budget | 5.3, 4.969, 6.7, 6.281 ns | met | met | met | met | sign-off (port budgets) |
+| Sample input, register port, shift | 5.3 or 4.969 ns; 16 ns; 40% | met | met | met | met | sign-off (port budgets) |
+| Slew and load limits, clock-pin slew at tt under 150 ps | met | met | met | met | met | sign-off electrical and clocks |
+| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.05 ns | 3.503 ns | same layout | 3.505 ns | same layout | `make check-clock-tree` |
+| Sink window at ss | at most 0.6 ns | 0.328 ns | same layout | 0.328 ns | same layout | `make check-clock-tree` |
+| Utilization (cells, taps, macros over the notched core) | inside the floorplan check's 42.0 to 46.5% | 45.45% | same layout | base placement | same layout | floorplan check |
+| Scan | eight chains, every flop in one | 11,536 flops in 8 chains | same | the same chains | same | floorplan check, scan shift |
+| Spare pool | 60 clusters, all free | 60 clusters, 900 cells, none in use | same | the same, in place | same | `mseq_spares.csv` of `make views` |
+| Outline (die area, width, height), pin sides and order | 8,169,600 um2, 2,960 um, 2,760 um | met | met | met, frozen tree and pins | met | sign-off goals and frozen, own pin check |
+| Static IR drop per rail, 5 mW per SRAM | 3% | 0.039% | 0.040% | 0.039% | 0.040% | sign-off, fed at the met5 pins |
+| Workload power at tt | 119.2, 136.0, 120.1, 136.7 mW at most | 113.3 mW | 117.6 mW | 114.1 mW | 118.5 mW | sign-off (estimate) |
+| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | | | 1.44% (377, 86, 124, 63) | same layout | sign-off goal |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| Liberty models against flat timing, every port bit, setup and hold, three corners | model never more than 10 ps better | 0 misses | 0 misses | 0 misses | 0 misses | `make check-models` |
+| Throughput, input and output | 4.0 samples per cycle each | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | bench run workload at each grade's period |
+| Full rate up to a read latency of | 24 x NUM_TAGS - 1 (647) cycles | 647 cycles | same | same RTL | same | bench run tag_limit |
+| Standard cells | about 35,000 | 30,165 after synthesis | same netlist | same netlist | same | synthesis at 12.5 ns, NUM_TAGS 27 |
+| Gcell edges over the routing reserve, every net routed again | none at the west mouth | 2 edges, 0 at the west mouth | same layout | 1 edge, at the west mouth (1 track over); listed under Open | same layout | `make congestion` |
+| Coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.3% | same bench | same bench | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same bench | same bench | sign-off |
+| Every bench run on the final netlist, four-state and Verilator | pass | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | `make signoff` |
+| Aligner indices below the arrays' size | proved | proved, 14 lines | same RTL | same RTL | same RTL | `make check-align-index` |
 
 Sign-off counts utilization over the core's bounding box; the floorplan check counts the
 notched core, as the plan defines it.
+
+## The next grade
+
+We timed both final layouts at 83.3 MHz (12.0 ns), with every `core_clk` budget at the
+same share of the cycle as at 75 MHz, at ss with sign-off's parasitics (`make
+grade-analysis`, run 33; the tables are in [runs/33_grade_next.md](runs/33_grade_next.md)).
+No layout was built for it.
+
+| | Base | Revision B |
+|---|---|---|
+| Failing setup ends at 12.0 ns | none | none |
+| Worst setup slack at 12.0 ns | +0.670 ns | +0.054 ns |
+| Shortest period that meets setup | 11.331 ns (88.25 MHz); 11.328 ns misses by 1.6 ps | 11.882 ns (84.16 MHz); 11.879 ns misses by 0.7 ps |
+| The end that limits it | `u_sched.queue_count` to `u_sched.head_written` | `ddr_rid` to `u_sched.bank_timer` |
+
+The worst 20 paths of each revision at 12.0 ns fall into these classes:
+
+| Class | Paths (base, revision B) | Slack at 12.0 ns | What the path spends | Change it would need |
+|---|---|---|---|---|
+| `ddr_rid` through the tag release into the bank timers of `u_sched` (revision B) | 0, 20 | +0.054 to +0.337 ns | 6.57 ns outside (55%), 3.72 ns in 21 cells | Placement and sizing of the decomposed cone gain tenths of a ns at most. Past 84 MHz it needs an RTL stage: register the R channel ahead of the tag lookup. The freed tag is then named in the AR register one edge later, so full rate holds only to 24 x NUM_TAGS - 2 (646) cycles of read latency, against 647 now. |
+| Register to register in `u_sched`, the request queue's count into the head flags | 1, 0 | +0.670 ns | 9.16 ns (76%) in 30 cells | Sizing and placement, which the flow did not need at 12.5 ns; the path limits the base at 11.33 ns. |
+| Register to register in the steppers of `u_traj` (delay offset into the burst and ring adders) | 8, 0 | +0.793 to +0.929 ns | 9.2 to 9.5 ns (77 to 79%) in 25 to 28 cells | Sizing and placement. |
+| `scan_en` into the scan enables of `u_rob` and `u_sched` flops | 10, 0 | +0.855 to +0.934 ns | 4.80 ns outside (40%), 4.6 to 4.8 ns in the scan enable tree of 14 cells | The tree: the scan enable tree's buffering and placement. The port keeps its 40% at every grade. |
+| Register to register in `u_align`, the block decision into the ticket | 1, 0 | +0.872 ns | 9.19 ns (77%) in 22 cells | Sizing and placement. |
+
+The shortest periods were found by bisection: each step writes the revision's 75 MHz
+constraints at the trial period with every `core_clk` budget and one-period bound scaled
+(`scripts/grade_sdc.py`), times the final DEF with sign-off's ss parasitics
+(`scripts/grade_timing.tcl`), and halves the interval between a failing and a passing
+period until it is under 5 ps (`scripts/grade_search.py`). The same timing gives
+sign-off's worst slack at 12.5 ns to 0.01 ps. Only setup at ss in functional mode moves
+with the period; hold, shift mode and the register port do not.
+
 
 ## RTL freeze
 
@@ -155,6 +191,10 @@ equiv and rtl checks and the project's own equivalence prove the netlists agains
 2,760 um die with a 1,000 x 800 um notch at the northeast corner, whose inner corner is
 at (1,960, 1,960) um, and a core 10 um inside every edge. The specification's limits
 carry it as goals on die area, width and height.
+
+Release 3.0 changes no RTL. The 80 MHz grade closed by synthesis, placement and repair
+at 12.5 ns alone (run 32), and the RTL proofs and sign-off's equivalence checks hold as
+they did for release 2.1.
 
 ## What is closed and what is open
 
@@ -182,27 +222,34 @@ Closed:
   register read-back; it catches the lost reset of `u_regs.seg_readback` (row R36). The
   SRAM read port's chip select stuck selected is proved equivalent outside scan (row
   R38).
-- Every bench run on both revisions' final netlists in the four-state simulator (row
-  R39).
-- Core clock tree at 3.576 ns mean insertion and a 0.420 ns window at ss, over register,
-  spare flop and SRAM clock pins, with the 1,826 gate copies given apart and every
-  register clock pin under 150 ps of slew at tt (run 28).
+- Every bench run on both revisions' final netlists in the four-state simulator, and
+  every run of `GATE_RUNS` in Verilator with the two simulators' states compared (rows
+  R39 and R43).
+- Both revisions at 80 MHz as well as 75 MHz, on one layout each, with the grade's
+  budgets, and the next grade analysed on the final layouts (runs 32 and 33).
+- The aligner's entry indices proved below the arrays' size whenever a write takes place
+  or a read's value is stored (`make check-align-index`, row R42).
+- Core clock tree at 3.503 ns mean insertion and a 0.328 ns window at ss, over register,
+  spare flop and SRAM clock pins, with the 1,714 gate copies given apart and every
+  register clock pin under 150 ps of slew at tt (runs 32 and 33).
 - The read band's west mouth: no gcell edge over the routing reserve there in either
   revision, routed again from scratch (review row R23).
 - A pool of 60 spare clusters in both revisions (900 cells), placed with the design,
   reset, clocked by the core tree and in the scan chains, listed with the views, all
   free.
 - Both revisions from one `make signoff` on a clean checkout beside the locked copies,
-  with the project's own checks on both, each SIGNOFF PASS with the lock check, and the
-  whole `--release` runs of both on the same layouts (runs 29 and 31).
+  with the project's own checks on both, all four configurations SIGNOFF PASS with the
+  lock check, and the whole `--release` runs of the 80 MHz configurations on the same
+  layouts (run 33).
 - Revision B as a scripted ECO on the base's routed database: pins moved in order to the
-  south edge's east half, the R channel's cone decomposed on the tag release (6 bank
-  timer bits), setup repaired on extracted wires, clock tree unchanged and logic proved
+  south edge's east half, the R channel's cone decomposed on the tag release (33 bank
+  timer bits at 80 MHz), setup repaired on extracted wires, clock tree unchanged and logic proved
   equal.
 - The Liberty models of both revisions agree with flat timing at every port bit and
-  corner within 10 ps, used with the model constraints that the views ship.
+  corner within 10 ps at both grades, used with the model constraints that the views
+  ship.
 - Hand-off views of both revisions (`make views`), with a LEF abstract that leaves the
-  notch free and plain SDC for each mode.
+  notch free and plain SDC for each mode and grade.
 - The gate-level workload in Verilator: it failed on two of the kit's cell models, not
   on the design, and passes with the project's replacements (review row R22).
 - The project's own checks: floorplan and utilization, clock tree at every corner and
@@ -215,7 +262,7 @@ Closed:
 Open:
 
 - Sign-off's frozen logic item admits only sizes, buffers, inverter pairs, cloned gates
-  and pin swaps. Revision B lists the 6 bank timer bits behind its decomposition under
+  and pin swaps. Revision B lists the 33 bank timer bits behind its decomposition under
   its frozen exceptions (`u_sched.bank_timer*`); their next state is proved by sign-off's
   equiv and rtl checks and by `make equiv-revb`, not by the frozen check (review row
   R6). The set follows the timing of each base, so the exceptions follow the ECO's
@@ -242,11 +289,12 @@ Open:
   outside design.json, which allows twelve runs, so sign-off's mutant and coverage
   checks don't use it; CI runs it with its bad design cases, and `make signoff` on both
   final netlists.
-- The gate-level runs in Verilator and the comparison of the two simulators' states were
-  not run for release 2.1 (run 31).
 - The proof of release 1.3's RTL is split by unit, because a single job on the whole
   design did not decide, and both releases are read with a read past the end of an
-  array given 0 (row R41). The SRAMs are proved as a cycle model that holds read data
+  array given 0 (row R41). `make check-align-index` proves that no such read is stored
+  or written, but right after power-up, before the first descriptor, the aligner's select
+  stage does read past the end on its power-up contents; no register takes those values
+  (row R42). The SRAMs are proved as a cycle model that holds read data
   while a port is deselected; the kit's own Verilog model drives unknown data after
   every clock edge instead.
 - SRAM timing and power rest on the kit's typical-only view, so those figures are
@@ -264,6 +312,19 @@ Open:
 - Sign-off assigns each pin to the nearest edge of the die's bounding box, so revision
   B's frozen comparison with the base excepts `ddr_arlen[3]`, which only loses a moved
   neighbour in that order; the project's pin check holds every pin in place.
+- Revision B's layout, with every net routed again from scratch (`make congestion`),
+  has one gcell edge at the read band's west mouth one track over the routing reserve,
+  on nets of the ECO's decomposed tag release cone (33 bank timer bits at 80 MHz, 6 at
+  75 MHz in release 2.1). Release 2.0 held that mouth at none, and the base still does.
+  The layout as routed passes sign-off's routing, DRC and LVS checks. No layout was
+  changed for it, because it showed only in run 33.
+- The root delay stage reaches the tree check's 3.5 ns through the router's own timer,
+  whose reading of the mean differs from the check's by 0.03 to 0.10 ns from one layout
+  to the next. Its target is set for this layout; the tree check fails any layout outside
+  3.45 to 3.55 ns (row R45).
+- Sign-off's timing reports keep five paths of each path group, so the committed
+  excerpts add the worst ten setup ends timed again from sign-off's parasitics by the
+  project's script (row R44).
 
 ## Use
 
@@ -271,17 +332,20 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks, the bench's runs
-through the wraps of the timeline and of the burst counts and with held responses, the
-proofs of release 1.3's RTL against the present RTL and of the gated hold arms,
-synthesis through global placement, the floorplan check, equivalence of the placed
+It runs sign-off's lock, design, bench, coverage and mutant checks, the bench at 12.5
+ns, the bench's runs through the wraps of the timeline and of the burst counts and with
+held responses, the proofs of release 1.3's RTL against the present RTL, of the gated
+hold arms and of the aligner's entry indices, synthesis through global placement, the floorplan check, equivalence of the placed
 netlist with the RTL, the scan shift and reset checks, sign-off's early check on the
 placed design, the bad design cases that the bench catches, and the bad cases of the
 project's own checks.
 
 `make signoff` builds both revisions from an empty build folder (`make final`, `make
 revb`), writes the hand-off views, runs the project's own checks on each final layout
-and then the whole sign-off of each. `make views` writes the hand-off views of both
+and then the whole sign-off of each revision at each grade, two configurations at a
+time. `make grade-analysis` times each final layout at the next grade and bisects for
+its shortest period, and `make signoff-excerpts` writes the worst paths of each sign-off
+run; both read a finished `make signoff`. `make views` writes the hand-off views of both
 revisions to `build/views/base` and `build/views/revb` (GDS, LEF, a Liberty model and
 SPEF for each corner with the constraints to use it with at each grade, netlist, plain
 SDC for each mode and grade, the list of spare cells), and `make check-models` holds
@@ -328,8 +392,8 @@ the bench's random sample data, which the two simulators draw differently. On th
 models alone they part at cycle 1 on the 28 tied outputs (`make sim-gate-states-case`),
 and `make sim-gate-models-case` shows the faults in a few cells.
 
-`make signoff` runs all of them on each revision's final netlist in the four-state
-simulator.
+`make signoff` runs all of them on each revision's final netlist, in both simulators,
+with the state comparison.
 
 ## Tools
 
