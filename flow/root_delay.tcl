@@ -5,10 +5,7 @@
 # change lands nearest the target: the last root buffer resized, or one whole
 # buffer more, sized. The root nets are short, so each change is priced by its
 # difference on placement estimates, and only the nets that it touches are
-# routed again. This session's timer reads the mean below the tree check and
-# sign-off, by 0.10 ns on release 2.0's base and by 0.03 ns on this layout,
-# so the target here is 3.47 ns for their 3.5 ns.
-set ::root_target 3.47
+# routed again.
 set ::root_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 
 proc register_mean {} {
@@ -47,20 +44,38 @@ proc add_root_buffer {cell} {
     -buffer_name clock_delay -net_name clock_delay
 }
 
-# Both modes are loaded, and the mean is read over every scene, so the derates
-# come off in each.
+# The routed mean is read by the tree check itself, in openroad on a DEF of
+# this session, at ss in the functional mode. The router's own extraction
+# gives the clock nets other capacitances than the open extractor with the
+# same rules, and put the mean 0.027 ns below the check on the 80 MHz base.
+# The target is therefore the check's own.
+set ::root_target 3.5
+set ::clock_check [file join [file dirname [info script]] .. scripts check_clock_tree.tcl]
+
+proc routed_mean {} {
+  set def $::env(RESULTS_DIR)/root_delay.def
+  set spef $::env(RESULTS_DIR)/root_delay.spef
+  write_def $def
+  file delete $spef
+  set settings [list LAYOUT_LEFS=[join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]] \
+    LAYOUT_DEF=$def CLOCK_CORNER=ss_100C_1v60 CLOCK_MODE=func CLOCK_SDC=$::env(MSEQ_SDC) \
+    CLOCK_LIBERTY=[join $::env(SLOW_LIB_FILES)] CLOCK_RC_RULES=$::env(SLOW_RC_RULES) CLOCK_SPEF=$spef \
+    CLOCK_INSERTION=$::root_target]
+  # The check fails while the mean is off target, so only its reading is kept.
+  catch {exec env {*}$settings openroad -no_init -threads $::env(NUM_CORES) -exit $::clock_check} output
+  if {![regexp {core_clk insertion +mean ([0-9.]+) ns} $output -> mean]} {
+    utl::error FLW 934 "the clock tree check gave no core_clk mean: [lrange [split $output \n] end-5 end]"
+  }
+  return $mean
+}
+
+# Changes are priced on estimates in the session's own timer, which reads the
+# slow scene of the functional mode, so the derates come off there.
 foreach mode {shift func} {
   set_mode $mode
   unset_timing_derate
 }
-catch {define_process_corner -ext_model_index 0 X}
-proc read_routed {} {
-  extract_parasitics -ext_model_file $::env(SLOW_RC_RULES)
-  write_spef $::env(RESULTS_DIR)/root_delay.spef
-  read_spef $::env(RESULTS_DIR)/root_delay.spef
-}
-read_routed
-set ::routed_mean [register_mean]
+set ::routed_mean [routed_mean]
 estimate_parasitics -placement
 set ::estimated_mean [register_mean]
 utl::info FLW 930 [format "core_clk root: routed mean %.3f ns, %.3f ns on estimates" $::routed_mean $::estimated_mean]
@@ -149,5 +164,4 @@ if {[llength $changed]} {
 global_route -end_incremental
 if {[llength $changed]} { detailed_route {*}$::root_route_args }
 
-read_routed
-utl::info FLW 932 [format "core_clk root: routed mean %.3f ns" [register_mean]]
+utl::info FLW 932 [format "core_clk root: routed mean %.3f ns" [routed_mean]]
