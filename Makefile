@@ -6,7 +6,10 @@ SIGNOFF_CONFIG := signoff/mseq.toml
 REVB_SIGNOFF_CONFIG := signoff/mseq_revb.toml
 SIGNOFF_80_CONFIG := signoff/mseq_80.toml
 REVB_80_SIGNOFF_CONFIG := signoff/mseq_revb_80.toml
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(REVB_SIGNOFF_CONFIG) $(SIGNOFF_80_CONFIG) $(REVB_80_SIGNOFF_CONFIG)
+RECT_SIGNOFF_CONFIG := signoff/mseq_rect.toml
+RECT_80_SIGNOFF_CONFIG := signoff/mseq_rect_80.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(REVB_SIGNOFF_CONFIG) $(SIGNOFF_80_CONFIG) $(REVB_80_SIGNOFF_CONFIG) \
+  $(RECT_SIGNOFF_CONFIG) $(RECT_80_SIGNOFF_CONFIG)
 SIGNOFF_OUT := $(BUILD)/signoff
 # Sign-off's own jobs. Its figures do not depend on them, unlike the layout's,
 # which NUM_CORES pins. make signoff runs two configurations at a time.
@@ -22,7 +25,7 @@ include tools/views.mk
 include tools/models.mk
 include tools/equiv_rtl13.mk
 
-.PHONY: help ci lock bench bench-ci bench-ci-80 early model model-case signoff views clean check-gated-branches \
+.PHONY: help ci lock bench bench-ci bench-ci-80 early early-rect placements early-both check-rect-pins-placed model model-case signoff views clean check-gated-branches \
   check-gated-branches-case
 
 help:
@@ -38,11 +41,14 @@ help:
 	@echo "make early       sign-off's early check on the placed design"
 	@echo "make final       the base revision to GDS"
 	@echo "make revb        revision B, the ECO on the base's routed database, to GDS"
-	@echo "make congestion  every net of both final layouts routed again globally"
+	@echo "make rect-place  the rectangular derivative's floorplan and placement"
+	@echo "make rect-final  the rectangular derivative to GDS"
+	@echo "make check-rect  the derivative's pins, floorplan, clock tree, equivalence and scan chains"
+	@echo "make congestion  every net of each final layout routed again globally"
 	@echo "make gate-picture the base's clock gate copies and their flops (doc/images/mseq_gates.png)"
 	@echo "make check-revb  revision B's pins, clock tree, equivalence and scan chains"
-	@echo "make signoff     both revisions from a clean build to GDS, then sign-off at both grades"
-	@echo "make views       hand-off views of both revisions: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make signoff     every layout from a clean build to GDS, then sign-off at both grades"
+	@echo "make views       hand-off views of every layout: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make check-models       each Liberty model against the block's flat timing, port by port, at both grades"
 	@echo "make check-model-grade-case  a model written with another derate, which must differ from the shipped one"
 	@echo "make check-models-case  a broken model, which must fail"
@@ -55,9 +61,10 @@ help:
 	@echo "make check-align-index-case  a ticket that wraps one entry late, which must fail"
 
 # LANDING CHECKS
-ci: bench-ci bench-ci-80 sim-wrap sim-held sim-bench-cases-caught place check-floorplan check-floorplan-case check-revb-pins-case equiv equiv-case \
-  scan-shift scan-shift-case xcheck xcheck-case early check-notch-pins-case check-gated-branches check-gated-branches-case \
-  check-align-index check-align-index-case equiv-rtl13 equiv-rtl13-cases
+ci: bench-ci bench-ci-80 sim-wrap sim-held sim-bench-cases-caught placements check-floorplan check-floorplan-case \
+  check-floorplan-rect check-floorplan-rect-case check-rect-pins-placed check-rect-pins-case check-revb-pins-case equiv \
+  equiv-case scan-shift scan-shift-case xcheck xcheck-case early-both check-notch-pins-case check-gated-branches \
+  check-gated-branches-case check-align-index check-align-index-case equiv-rtl13 equiv-rtl13-cases
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(SIGNOFF_OUT)/lock
@@ -75,28 +82,43 @@ bench-ci-80:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
+early-rect: $(RECT_PLACE_DEF)
+	signoff run $(RECT_SIGNOFF_CONFIG) --early $(RECT_PLACE_DEF) --out $(SIGNOFF_OUT)/early_rect
+
+# Both placements, and then the early check of each, side by side
+placements:
+	$(MAKE) --no-print-directory -j 2 place rect-place
+
+early-both:
+	$(MAKE) --no-print-directory -j 2 early early-rect
+
+check-rect-pins-placed: $(RECT_PLACE_DEF)
+	$(MAKE) --no-print-directory check-rect-pins RECT_PINS_DEF=$(RECT_PLACE_DEF)
+
 # SIGN-OFF
-# Rebuilds both revisions from an empty build folder to GDS and the hand-off
+# Rebuilds every layout from an empty build folder to GDS and the hand-off
 # views, runs the project's own checks on each final layout, then the
-# sign-off command on each revision at each grade, two at a time. Every
+# sign-off command on each layout at each grade, two at a time. Every
 # configuration is signed off even if another fails.
 signoff:
-	rm -rf $(BUILD)/flow $(BUILD)/mseq $(BUILD)/revb $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/scan \
-	  $(BUILD)/scan_revb $(BUILD)/xcheck $(BUILD)/views $(BUILD)/congestion $(BUILD)/sim/gate $(BUILD)/equiv_rtl13 \
-	  $(BUILD)/gated_branches $(BUILD)/align_index $(BUILD)/grade
-	$(MAKE) final
+	rm -rf $(BUILD)/flow $(BUILD)/mseq $(BUILD)/revb $(BUILD)/rect $(BUILD)/equiv $(BUILD)/equiv_revb $(BUILD)/equiv_rect \
+	  $(BUILD)/equiv_rect_placed $(BUILD)/scan $(BUILD)/scan_revb $(BUILD)/scan_rect $(BUILD)/xcheck $(BUILD)/views \
+	  $(BUILD)/congestion $(BUILD)/sim/gate $(BUILD)/equiv_rtl13 $(BUILD)/gated_branches $(BUILD)/align_index $(BUILD)/grade
+	$(MAKE) -j 2 final rect-final
 	$(MAKE) revb
 	$(MAKE) views
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(SIGNOFF_DEF)
 	$(MAKE) check-clock-tree check-notch-pins check-view-sdc-case check-model-grade-case check-models check-models-case
 	$(MAKE) equiv scan-shift xcheck EQUIV_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB)
-	$(MAKE) check-revb congestion
+	$(MAKE) check-revb check-rect congestion
 	$(MAKE) equiv-rtl13 equiv-rtl13-cases equiv-rtl13-mutant check-gated-branches check-gated-branches-case
 	$(MAKE) check-align-index check-align-index-case
 	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-deposit-case sim-gate-verilator sim-gate-states \
 	  sim-gate-states-case GATE_NETLIST=$(SIGNOFF_VERILOG) GATE_NAME=base
 	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-verilator sim-gate-states GATE_NETLIST=$(REVB_NETLIST) \
 	  GATE_NAME=revb
+	$(MAKE) sim-gate sim-gate-wrap sim-gate-times sim-gate-verilator sim-gate-states GATE_NETLIST=$(RECT_VERILOG) \
+	  GATE_NAME=rect
 	$(MAKE) -k -j 2 $(foreach config,$(SIGNOFF_CONFIGS),signoff-run-$(basename $(notdir $(config)))) \
 	  SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS)
 
@@ -323,7 +345,9 @@ EXCERPT_DIR := $(BUILD)/excerpts
 EXCERPT_RUNS := mseq:13.333:$(SIGNOFF_DEF):constraints/mseq_func.sdc \
   mseq_revb:13.333:$(REVB_DEF):constraints/mseq_revb_func.sdc \
   mseq_80:12.5:$(SIGNOFF_DEF):constraints/mseq_80_func.sdc \
-  mseq_revb_80:12.5:$(REVB_DEF):constraints/mseq_revb_80_func.sdc
+  mseq_revb_80:12.5:$(REVB_DEF):constraints/mseq_revb_80_func.sdc \
+  mseq_rect:13.333:$(RECT_DEF):constraints/mseq_revb_func.sdc \
+  mseq_rect_80:12.5:$(RECT_DEF):constraints/mseq_revb_80_func.sdc
 
 .PHONY: signoff-excerpts
 signoff-excerpts: $(SRAM_LIBS)

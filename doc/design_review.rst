@@ -10,8 +10,11 @@ C1 to C10 come from the closure of the base revision: a review of the tag releas
 fixed A2, the protocol model, and bench runs written from the specification. Rows R1 to
 R6 come from the review of release 1.0, R7 to R13 from that of release 1.1, R14 to
 R20 from that of release 1.2 and the work on release 1.3, R21 to R32 from that of
-release 1.3 and the work on release 2.0, R33 to R41 from the work on release 2.1, and
-R42 to R45 from the review of release 2.1 and the work on release 3.0.
+release 1.3 and the work on release 2.0, R33 to R41 from the work on release 2.1,
+R42 to R45 from the review of release 2.1 and the work on release 3.0, and R46 and R47
+from the review of release 3.0. Rows D1 to D3 come from the review of the plan's section
+on the rectangular derivative, D4 and D5 from a second review of that section before
+the derivative's first placement, and D6 and D7 from its first layouts.
 
 Testbench runs are named as the testbench names them (workload, limit_jumps,
 boundaries, delay_limits, errors, overflow, table, resets, reset_random, register,
@@ -759,3 +762,88 @@ burst_wrap).
        buffers together. The tree check fails any layout outside 3.45 to 3.55 ns, so a
        layout whose offset moves is caught, not shipped.
      - ``make check-clock-tree``, run 32
+   * - R46
+     - The root delay stage's target was set per layout (3.47 ns for the check's 3.5 ns),
+       because its reading of the mean differed from the tree check's by 0.03 to 0.10 ns
+       for no known reason, so every new layout would need its own figure.
+     - Medium
+     - Measured factor by factor on the 80 MHz base: sinks, edge, scenes, derates,
+       constraints and the stages after it change nothing. The router's own extraction
+       gives the clock nets other capacitances than the open extractor with the same
+       rules (0.187 against 0.200 pF on the root net) and puts the mean 0.027 ns low;
+       each timer gives the other's reading from the other's parasitics. The stage now
+       takes its routed mean from the tree check itself and aims at 3.5 ns on every
+       layout. Readings after the change: base 3.503 ns by both, derivative 3.494 ns by
+       both. The base's final DEF came out byte-identical.
+     - ``make check-clock-tree`` on the base and ``make check-rect-clock-tree``, run 34
+   * - R47
+     - Release 3.0's next-grade analysis offered a register stage on the R channel ahead
+       of the tag lookup, which leaves full rate to 646 cycles of read latency. With 27
+       tags the requirements ask for full rate under 24 x 27 = 648 cycles, so to 647.
+     - Medium
+     - The stage would miss a requirement, not merely cost a cycle. No tag count mends
+       that: the requirement scales with the tag count, and the stage leaves full rate
+       to 24 x NUM_TAGS - 2 cycles at every count. 28 tags, inside both the accepted 16
+       to 32 and the reorder buffer's 32 slots, would keep full rate to 670 cycles, above
+       the 647 that 27 tags give now, but not to the 671 that 28 tags would then be held
+       to. The stage is therefore not offered; the README and the analysis say so.
+     - README (The next grade), runs/33_grade_next.md
+   * - D1
+     - A 512x32 macro turned by 90 degrees has its met4 supply bars beside every met5
+       strap, so no via4 lands on a regular grid, and its met4 data pins face sideways;
+       five across leave 49.6 um channels, under the 60 um minimum.
+     - Medium
+     - The eight large macros are unrotated or mirrored, at most three per row.
+     - ``make check-floorplan-rect`` (macro_rows, orientations) and sign-off's grid check
+       on the derivative, run 34
+   * - D2
+     - Read at every corner, the insertion tolerance of 3.5 ns within 0.05 ns fails at
+       ff, where the same tree is about 1.2 ns.
+     - Low
+     - The tolerance applies at ss, as the tree check applies it, and the window holds at
+       every corner.
+     - ``make check-rect-clock-tree`` at every corner and mode, run 34
+   * - D3
+     - The derivative's core of 2,380 x 3,020 um gives 45.8% on the base's content, not
+       45.9%, and 46% would need a 3,028 um die.
+     - Low
+     - The plan gives the corrected figures.
+     - ``make check-floorplan-rect`` on the placed and final DEF (45.7%), run 34
+   * - D4
+     - ``core_clk`` at x = 1,170 um stands under the middle macro column (x 857 to
+       1,541 um), so its trunk cannot climb straight up, and the stated sink centre lies
+       inside ROB0. Every route jogs to a channel, about 1.9 mm against the 1.4 mm that
+       the plan assumed.
+     - Medium
+     - TT1 moves east so that the gap between the table macros lies under the channel
+       between the west and middle columns, which then runs clear from the south edge
+       to the north channel. ``core_clk`` and ``scan_en`` enter under it (x = 809 and
+       829 um). The plan's figure of 3.43 ns for the tree alone was release 2.0's; the
+       80 MHz base's tree alone is 2.79 ns, the derivative's 2.93 ns, so root delay
+       keeps room to trim.
+     - ``make check-rect-pins`` (root_channel), ``make check-rect-clock-tree``, run 34
+   * - D5
+     - The north edge's pin order did not put W lane 1 over WS1 or R lanes 0 and 2 over
+       the middle column, as the plan's text claimed: at 5.52 um from x = 100 um lane 1
+       ended 95 to 653 um west of WS1's read data.
+     - Low
+     - Lane 1 follows AW and B and stands over WS1. The R data stand together beside
+       the R registers, and the plan says where each lane stands.
+     - ``make check-rect-pins`` (ddr_order, ddr_spacing), ``make check-floorplan-rect``
+       (pin_order), run 34
+   * - D6
+     - With WS3 in the west column's bottom row, row 3 was a wall of three macros: the
+       read band reached the register port, the steppers and the output registers only
+       through two 96 um channels, and global routing ran 859 gcell edges over the
+       reserve around the channel west of ROB2.
+     - Medium
+     - WS3 moves to the east column's top row, and the west column's bottom row stays
+       free. Global routing then ran 21 edges over by one or two tracks, none in the
+       north band where the AXI data buses enter.
+     - ``make congestion`` on the derivative, run 34
+   * - D7
+     - On the derivative's outline repair's buffering of ``scan_en`` left one net of its
+       tree with 71 loads, over the tree guard's 64, and placement stopped.
+     - Low
+     - The derivative's repair works to a fanout limit of 64 on every net.
+     - The placement stage's scan enable guard, run 34

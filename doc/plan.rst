@@ -902,6 +902,253 @@ timing (+0.405 ns), through the next head burst, the XOR and the mux's select. R
 B's worst path stays its own (+0.202 ns in the flow). The integration notes (section
 Spare cells) record the fix of each revision.
 
+Rectangular derivative
+----------------------
+
+The derivative, ``mseq_rect``, is the same RTL and synthesized netlist laid out anew on
+a plain rectangle, for a top floorplan that gives the block a rectangular slot with the
+DDR3 controller along its north side, the down-converter to the west and the
+interpolator to the south. It is not an ECO of the base and has no revision B. Every
+target of the base holds unless this section says otherwise.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 2,400 x 3,040 um with the core 10 um inside every edge, so the core is
+2,380 x 3,020 um (7.188 mm2). The base's measured content (cells 0.560, taps 0.075,
+macros 2.658 mm2, 3.293 mm2 in all) gives 45.8%. Exactly 46% would need a 3,028 um die,
+so the outline keeps about 0.015 mm2 for the repair of a new placement. The floorplan
+check takes the same band of 42 to 46.5% over the rectangle's rows.
+
+Budgets
+~~~~~~~
+
+This top also puts the interpolator south, so the derivative takes revision B's budgets.
+At the 80 MHz grade each ``core_clk`` budget keeps its share of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Budget
+     - 75 MHz (13.333 ns)
+     - 80 MHz (12.5 ns)
+     - Left for logic and wire at 80 MHz
+   * - ``ddr_`` input and output
+     - 7.3 ns
+     - 6.844 ns
+     - 3.93 ns in, 3.95 ns out
+   * - ``m_axis_`` output
+     - 6.7 ns
+     - 6.281 ns
+     - 4.49 ns
+   * - ``s_axis_`` input
+     - 5.3 ns
+     - 4.969 ns
+     - 5.72 ns
+   * - ``reg_`` on ``cfg_clk``
+     - 16 ns
+     - 16 ns
+     - 21.7 ns
+   * - ``scan_`` and the shift mode
+     - 40% of the period
+     - 40% of the period
+     -
+
+The last column follows `Timing budgets`_: the period less the budget, 0.4 ns of
+uncertainty and 0.475 ns of clock, then the flop's setup (0.65 ns) or clock-to-output
+delay (0.6 ns) and the 5% derate. The layout is timed against the 80 MHz budgets from
+placement on, since nothing is built on it later.
+
+Data flow
+~~~~~~~~~
+
+Both 128-bit AXI data buses now enter from the north. Write data leave the staging
+macros through their read ports, which face north in R0, and read data enter the
+reorder buffer through its write ports, which face north in MX. The reorder buffer's
+read side feeds capture, decompressor and aligner, and then the output registers near
+the sample output pins in the southeast. The table macros feed only the steppers
+(about 30 bits of burst requests go on to the scheduler and about 40 bits of offset and
+fraction to the aligner), so they stay beside the register port in the southwest.
+
+The width takes three 512x32 macros side by side (3 x 683.1 um) with 350.7 um of the die
+left for four channels, so the eight large macros need at least three rows. Turned by 90
+degrees a macro's met4 supply bars would run beside the met5 straps and its met4 data
+pins would face sideways, so every macro is unrotated or mirrored.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+::
+
+  y=3040 +--------------------------------------------------------+
+         | ddr_w lanes 2, 0, AW, B  ddr_w lane 1  AR, R data  lane 3 |
+         | [WS0 R0]            [WS1 R0]            [WS3 R0]      |
+         |  band: compressor, staging writes, WS2 reads, R regs    |
+  s_axis | [WS2 R0]            [ROB0 MX]           [ROB1 MX]     |
+  ====>  |                     read band: capture, decompressor,   |
+         |  regs, steppers     [ROB2 R0]           [ROB3 R0]     |
+         |                     ROB2/ROB3 writes    output regs     |
+         | [TT0 R0]      [TT1 R0]                                  |
+  y=0    +--------------------------------------------------------+
+          reg_, clocks, resets, test (x below 1,200)  m_axis (x above 1,200)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 14 36
+
+   * - Instance
+     - Lower left (um)
+     - Orient
+     - Reason
+   * - ``u_wstage.u_ram[0]`` (WS0)
+     - 78.2, 2516.76
+     - R0
+     - Reads into the north channel
+   * - ``u_wstage.u_ram[1]`` (WS1)
+     - 857.44, 2516.76
+     - R0
+     - Reads into the north channel
+   * - ``u_wstage.u_ram[2]`` (WS2)
+     - 78.2, 1447.26
+     - R0
+     - Reads into the band above it, writes from the read band's row
+   * - ``u_wstage.u_ram[3]`` (WS3)
+     - 1636.68, 2516.76
+     - R0
+     - Reads into the north channel
+   * - ``u_rob.u_ram[0]`` (ROB0)
+     - 857.44, 1447.26
+     - MX
+     - Reads face the read band, writes face north
+   * - ``u_rob.u_ram[1]`` (ROB1)
+     - 1636.68, 1447.26
+     - MX
+     - Reads face the read band, writes face north
+   * - ``u_rob.u_ram[2]`` (ROB2)
+     - 857.44, 764.16
+     - R0
+     - Reads face the read band
+   * - ``u_rob.u_ram[3]`` (ROB3)
+     - 1636.68, 764.16
+     - R0
+     - Reads face the read band
+   * - ``u_traj.u_table[0]`` (TT0)
+     - 100.28, 100.10
+     - R0
+     - Commits from the register port below
+   * - ``u_traj.u_table[1]`` (TT1)
+     - 880.44, 100.10
+     - R0
+     - Stepper reads face north
+
+- Three macro columns at x = 78.2, 857.44 and 1,636.68 um leave channels of 78.2 um to
+  the west edge, 96.1 um between the columns and 80.2 um to the east edge. Each is
+  over the 60 um minimum of the base's rules and under 100 um, so each gets a soft
+  placement blockage beside the macros.
+- Staging fills the top row and the west column's second row. WS0, WS1 and WS3 read
+  straight into the north channel (106.7 um), under their W data pins. WS2 reads into
+  the band above it and reaches the W registers up the west channel, about 1.2 mm. The
+  compressor sits in the 653 um band under the top row, where the ``s_axis_`` pins
+  enter and every staging macro takes its writes.
+- The west column's bottom row stays free. With WS3 there in the first layout, the read
+  band reached the register port, the steppers and the output registers only through
+  the 96 um channels of row 3, and global routing ran 859 gcell edges over the reserve
+  around the channel west of ROB2 (run 34). Without it the read band opens west and
+  south across a whole column.
+- The reorder buffer is the base's 2 x 2 array in the middle and east columns of rows 2
+  and 3, with the top row MX and the bottom row R0, so all four read ports face the
+  266.6 um read band between them, as in the base. The half-cycle read path keeps the
+  short side. ROB0 and ROB1 write from the band above, ROB2 and ROB3 through the
+  registered detour below their row.
+- The R registers and the tag records sit in the band above ROB0 and ROB1, whose write
+  ports face them. The R data reach them from the north edge down the 96 um channel
+  between WS1 and WS3 and the 80 um east channel.
+- The output registers sit under ROB2 and ROB3, within about 0.7 mm of the read band and
+  0.3 mm of the ``m_axis_`` pins.
+- The table macros sit in the southwest, 100 um from the south and west edges, with
+  266.6 um between them and row 3 for the register port and the steppers. TT1 starts
+  23 um east of the middle column's edge, so the 300 um gap between the tables lies
+  under the channel between the west and middle columns, and that channel is clear of
+  macros from the south edge to the north channel.
+
+The read band's west opening lies beside ROB0 and ROB2 and carries the band's wires to
+the west of the core, so it gets the base's soft blockage from 60 um west of the macros'
+edge to 40 um inside the band, and no spare cluster is centred in it. The spare
+clusters keep out of the same boxes around the read band as in the base, found from the
+reorder buffer's macros. There is no notch corner and no corner keep-out.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Interface
+     - Pins
+     - Edge and order
+   * - ``ddr_``
+     - 398
+     - North edge, met2, 5.52 um apart from x = 100 um. From west to east: W data
+       lanes 2 and 0 (WS2 and WS0 in the west column, x 100 to 448 um), ``ddr_wstrb``,
+       ``ddr_wvalid``, ``ddr_wready``, ``ddr_wlast``, AW, B, W data lane 1 (x 895 to
+       1,066 um, over WS1), AR, the R handshake, ID and response, R data lanes 0, 2, 1 and
+       3 (x 1,413 to 2,114 um, over the channel between WS1 and WS3 and over WS3), and W
+       data lane 3 (x 2,120 to 2,291 um, over WS3's read port). Lane k is bits 32k to
+       32k + 31.
+   * - ``s_axis_``
+     - 130
+     - West edge, met3, 4.76 um apart from y = 1,880 um, beside the compressor's band
+   * - ``m_axis_``
+     - 145
+     - South edge's east half, met2, 7.36 um apart from x = 1,260 um, in the base's
+       order (``m_axis_tvalid``, ``m_axis_tuser[0]`` to ``[15]``, ``m_axis_tdata[0]``
+       to ``[127]``) from west to east
+   * - ``reg_``
+     - 75
+     - South edge's west half, under the table macros, as in the base
+   * - Test
+     - 18
+     - South edge's west half, from x = 880 um, with ``scan_en`` beside ``core_clk``
+   * - Clocks and resets
+     - 4
+     - South edge's west half. ``cfg_clk`` and ``cfg_rst_n`` at x = 730 and 750 um,
+       ``core_rst_n``, ``core_clk`` and ``scan_en`` at x = 789, 809 and 829 um under the
+       channel between the west and middle columns
+
+The derivative's pin check holds every pin to its edge, its layer and its order above.
+
+Power grid
+~~~~~~~~~~
+
+The base's grid scripts serve unchanged, since they find the macros by query: met1
+rails, met4 straps over the standard cells, met5 straps over the whole core that drop
+via4 onto every SRAM's met4 supply bars, and the block's supply pins on met5. At 119 mW
+on 2,400 um met5 runs the strap drop is below the base's estimate, which scales with the
+square of the run.
+
+Clock and scan enable roots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flops' centre lies near the middle of the die, about 1.5 mm above the south edge,
+but the middle column's macros stand over the middle of the south edge. ``core_clk``
+therefore enters at x = 809 um, under the channel between the west and middle columns,
+which runs clear of macros from the south edge to the north channel, and the trunk
+climbs that channel. Its root lies about 1.6 to 1.9 mm from the pin, against 1.4 mm in
+the base. On the base's final layout the tree alone came to 2.79 ns at ss on placement
+estimates, and root buffers made up the rest, so a trunk up to 0.5 mm longer still
+leaves root delay to trim with. The tree is built and brought to a mean insertion of
+3.5 ns at ss within 0.05 ns and a window of 0.6 ns as in the base, by the same stages.
+
+``scan_en`` reaches every flop and clock gate. In the base its worst ends take 4.6 to
+4.8 ns in 14 cells, and the derivative's farthest flops lie up to 3.0 mm north of the
+pin and 1.6 mm to either side. So ``scan_en`` enters beside ``core_clk`` and climbs the
+same channel, which keeps its farthest load within about 4.6 mm (Manhattan), against
+3.8 mm in the base. On this outline the repair's buffering of ``scan_en`` first left
+one net of its tree with 71 loads, over the tree guard's 64, so the derivative's repair
+works to a fanout limit of 64 on every net.
+
 Revision B
 ----------
 

@@ -84,3 +84,9 @@ foreach gate $gates {
   }
 }
 utl::info FLW 914 "[llength $gates] clock gates copied to [expr {[llength $gates] + $copies}], each driving up to $gate_loads flops"
+
+# FANOUT LIMIT
+# On the derivative's outline the buffering of scan_en left one net of its
+# tree with 71 loads, over the limit that the repair hook holds the tree to,
+# so there repair works to that limit on every net.
+if {[info exists ::env(REPAIR_MAX_FANOUT)]} { set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design] }

@@ -44,6 +44,21 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 
+# RECTANGULAR DERIVATIVE
+# The same netlist on a plain 2,400 x 3,040 um rectangle, with the core 10 um
+# inside every edge. It has macro and pin scripts of its own, and every other
+# stage serves both outlines.
+ifeq ($(FLOW_VARIANT),rect)
+export DIE_AREA = 0 0 2400 3040
+export CORE_AREA = 10.12 10.88 2389.88 3029.12
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_rect.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins_rect.tcl
+export REPAIR_MAX_FANOUT = 64
+export CLOCK_ROOT_TARGET = 3.02
+else
+export SPARE_CORNER_KEEPOUT = 1750 1750 1960 1960
+endif
+
 # SCAN
 # Flops become scan flops after the floorplan and are stitched after a first
 # placement. No chain may end on a synchronizer's first stage (meta).

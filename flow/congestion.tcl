@@ -16,30 +16,34 @@ set report_file $::env(CONGESTION_REPORT)
 global_route -congestion_iterations 50 -congestion_report_file $report_file
 
 # SUMMARY
-# Edges over the reserve, in the reorder buffer's read band and channel mouths
-# and elsewhere. A box is x0 y0 x1 y1 in um.
-set hot_box {1250 850 2250 1250}
-set mouth_box {1250 850 1450 1250}
+# Edges over the reserve in each named box of CONGESTION_BOXES (name, then
+# x0 y0 x1 y1 in um), and outside all of them. The default boxes are the
+# notched layout's read band and its west mouth.
+set boxes {read_band {1250 850 2250 1250} west_mouth {1250 850 1450 1250}}
+if {[info exists ::env(CONGESTION_BOXES)]} { set boxes $::env(CONGESTION_BOXES) }
 set report [open $report_file]
 set text [read $report]
 close $report
 set edges 0
 set tracks 0
-set hot_edges 0
-set mouth_edges 0
-set mouth_tracks 0
+set elsewhere 0
+set counts [dict create]
+foreach {name box} $boxes { dict set counts $name {0 0} }
 foreach {- over x y} [regexp -all -inline {congestion:(\d+)\s*\n\s*bbox = \(([0-9.]+), ([0-9.]+)\)} $text] {
   incr edges
   incr tracks $over
-  lassign $hot_box x0 y0 x1 y1
-  if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { incr hot_edges }
-  lassign $mouth_box x0 y0 x1 y1
-  if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-    incr mouth_edges
-    incr mouth_tracks $over
+  set inside 0
+  foreach {name box} $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lassign [dict get $counts $name] box_edges box_tracks
+      dict set counts $name [list [incr box_edges] [incr box_tracks $over]]
+      set inside 1
+    }
   }
+  if {!$inside} { incr elsewhere }
 }
 set listed [regexp -all {violation type:} $text]
 if {$listed != $edges} { utl::error FLW 930 "read $edges of $listed entries in $report_file" }
-puts [format "CONGESTION edges %d tracks %d read_band %d west_mouth %d (%d tracks) elsewhere %d" $edges $tracks \
-  $hot_edges $mouth_edges $mouth_tracks [expr {$edges - $hot_edges}]]
+set parts [lmap {name box} $boxes { format "%s %d (%d tracks)" $name {*}[dict get $counts $name] }]
+puts [format "CONGESTION edges %d tracks %d %s elsewhere %d" $edges $tracks [join $parts " "] $elsewhere]

@@ -5,8 +5,9 @@
 # change. The mean is taken at the register clock pins, without derates and
 # on the slow corner's wire values. Routing and the tree's repair on the
 # routed wires add 0.13 to 0.18 ns to it, and the root delay stage on the
-# routed wires makes up the rest, so the target here is 3.22 ns.
-set target 3.22
+# routed wires makes up the rest, so the target here is 3.22 ns. On the
+# derivative they added 0.45 ns, and its target is set in the flow's settings.
+set target [expr {[info exists ::env(CLOCK_ROOT_TARGET)] ? $::env(CLOCK_ROOT_TARGET) : 3.22}]
 set delay_cell sky130_fd_sc_hd__clkbuf_8
 set trim_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 

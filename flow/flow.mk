@@ -51,11 +51,13 @@ $(FLOW_WORK)/lib/%.lef: $(SRAM_DIR)/lef/%.lef
 # STAGES
 # Each stage restarts from the database of the one before, and only when its
 # own scripts or its input changed.
-FLOORPLAN_SCRIPTS := flow/config.mk flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/config.mk flow/macro_rules.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+BASE_FLOORPLAN_SCRIPTS := flow/macros.tcl flow/pins.tcl
+RECT_FLOORPLAN_SCRIPTS := flow/rect_grid.tcl flow/macros_rect.tcl flow/pins_rect.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spares.tcl flow/clock_gates.tcl flow/padding.tcl flow/repair.tcl flow/place.tcl
 CTS_SCRIPTS := flow/tree.tcl flow/padding.tcl flow/cts.tcl flow/modes.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/route_layers.tcl flow/modes.tcl flow/global_routes.tcl flow/routed_tree.tcl flow/root_delay.tcl \
-  flow/antenna_fix.tcl scripts/antenna_pins.tcl
+  flow/antenna_fix.tcl scripts/antenna_pins.tcl scripts/check_clock_tree.tcl
 
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 FLOORPLAN_DB := $(FLOW_RESULTS)/2_floorplan.odb
@@ -68,12 +70,24 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 PLACE_DEF := $(FLOW_WORK)/mseq_placed.def
 PLACE_IMAGE := $(FLOW_WORK)/mseq_placed.png
 
+# RECTANGULAR DERIVATIVE
+# Revision B's budgets from placement on, since no ECO is built on it.
+RECT_RESULTS := $(FLOW_WORK)/results/sky130hd/mseq/rect
+RECT_LAYOUT_SDC := constraints/mseq_revb_80_func.sdc
+RECT_FLOORPLAN_DB := $(RECT_RESULTS)/2_floorplan.odb
+RECT_PLACE_DB := $(RECT_RESULTS)/3_place.odb
+RECT_CTS_DB := $(RECT_RESULTS)/4_cts.odb
+RECT_ROUTE_DB := $(RECT_RESULTS)/5_route.odb
+RECT_FINAL_DB := $(RECT_RESULTS)/6_final.odb
+RECT_PLACE_DEF := $(FLOW_WORK)/rect_placed.def
+RECT_PLACE_IMAGE := $(FLOW_WORK)/rect_placed.png
+
 # LAYOUT PICTURE
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 
-$(PLACE_IMAGE): $(PLACE_DEF) flow/image.tcl
+$(PLACE_IMAGE) $(RECT_PLACE_IMAGE): $(FLOW_WORK)/%_placed.png: $(FLOW_WORK)/%_placed.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	  openroad -no_init -exit flow/image.tcl
 
@@ -83,11 +97,18 @@ ROUTING_LAYERS := $(shell sed -n "s/^export M[AI][XN]_ROUTING_LAYER = //p" flow/
 SCAN_FIRST_STAGE := $(shell sed -n "s/^export SCAN_FIRST_STAGE = //p" flow/config.mk)
 
 FLOORPLAN_DEF ?= $(PLACE_DEF)
+FLOORPLAN_OUTLINE ?= notched
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-floorplan-rect
 check-floorplan: $(FLOORPLAN_DEF)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< ROUTING_LAYERS="$(ROUTING_LAYERS)" SCAN_FIRST_STAGE="$(SCAN_FIRST_STAGE)" \
-	  openroad -no_init -exit scripts/check_floorplan.tcl
+	  FLOORPLAN_OUTLINE=$(FLOORPLAN_OUTLINE) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The derivative's placed layout, or another of its DEFs in RECT_FLOORPLAN_DEF
+RECT_FLOORPLAN_DEF ?= $(RECT_PLACE_DEF)
+
+check-floorplan-rect: $(RECT_FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$< FLOORPLAN_OUTLINE=rectangle
 
 # The small bad floorplan must fail exactly the checks listed beside it.
 .PHONY: check-floorplan-case
@@ -97,6 +118,15 @@ check-floorplan-case:
 	  SCAN_FIRST_STAGE="$(SCAN_FIRST_STAGE)" openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/check_floorplan_bad.log
 	awk '$$1 == "FAIL" { print $$2 }' $(FLOW_WORK)/check_floorplan_bad.log | diff - tests/cases/floorplan_bad.expected
+
+# The same for a small bad rectangular floorplan, read by the derivative's rules
+.PHONY: check-floorplan-rect-case
+check-floorplan-rect-case:
+	mkdir -p $(FLOW_WORK)
+	! LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=tests/cases/floorplan_rect_bad.def ROUTING_LAYERS="met1 met4" \
+	  SCAN_FIRST_STAGE="$(SCAN_FIRST_STAGE)" FLOORPLAN_OUTLINE=rectangle openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/check_floorplan_rect_bad.log
+	awk '$$1 == "FAIL" { print $$2 }' $(FLOW_WORK)/check_floorplan_rect_bad.log | diff - tests/cases/floorplan_rect_bad.expected
 
 # SIGN-OFF FILES
 SIGNOFF_FILES := build/mseq
@@ -126,6 +156,34 @@ $(SIGNOFF_GDS): $(FINAL_GDS) flow/gds_pins.py
 	klayout -zz -rd input=$< -rd output=$@ -r flow/gds_pins.py
 
 $(SIGNOFF_IMAGE): $(SIGNOFF_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	  openroad -no_init -exit flow/image.tcl
+
+# The derivative's sign-off files, as the base's
+RECT_FILES := build/rect
+RECT_NETLIST := $(RECT_FILES)/synth.v
+RECT_DEF := $(RECT_FILES)/final.def
+RECT_GDS := $(RECT_FILES)/final.gds
+RECT_IMAGE := $(RECT_FILES)/final.png
+RECT_VERILOG := $(RECT_FILES)/final.v
+
+$(RECT_NETLIST): $(SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(RECT_DEF): $(RECT_FINAL_DB)
+	mkdir -p $(@D)
+	cp $(RECT_RESULTS)/6_final.def $@
+
+$(RECT_VERILOG): $(RECT_FINAL_DB)
+	mkdir -p $(@D)
+	cp $(RECT_RESULTS)/6_final.v $@
+
+$(RECT_GDS): $(RECT_RESULTS)/6_final.gds flow/gds_pins.py
+	mkdir -p $(@D)
+	klayout -zz -rd input=$< -rd output=$@ -r flow/gds_pins.py
+
+$(RECT_IMAGE): $(RECT_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	  openroad -no_init -exit flow/image.tcl
 
@@ -210,3 +268,41 @@ check-notch-pins-case:
 	awk '$$1 == "FAIL" { print $$2 }' $(FLOW_WORK)/check_notch_pins_bad.log | diff - tests/cases/notch_pins_bad.expected
 	! BLOCK_LEF=tests/cases/notch_pins_bad.lef BLOCK_NAME=notch_case $(PIN_ACCESS) > $(FLOW_WORK)/check_pin_access_bad.log 2>&1
 	grep -E 'DRT-0073.* u_block/(touching|short|north) ' $(FLOW_WORK)/check_pin_access_bad.log
+
+# DERIVATIVE CHECKS
+# The project's own checks on the derivative's final layout, as on the base's.
+# The four-state reset check runs on the synthesized netlist, which the
+# derivative shares with the base.
+.PHONY: check-rect check-rect-clock-tree equiv-rect equiv-rect-placed scan-shift-rect
+check-rect: check-rect-pins check-rect-pins-case check-rect-clock-tree equiv-rect-placed equiv-rect scan-shift-rect
+	$(MAKE) --no-print-directory check-floorplan-rect RECT_FLOORPLAN_DEF=$(RECT_DEF)
+
+check-rect-clock-tree: $(RECT_DEF)
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_DEF=$(RECT_DEF) CLOCK_SDC_STEM=constraints/mseq_revb \
+	  CLOCK_LOG=$(RECT_FILES)/check_clock_tree.log
+
+equiv-rect-placed: $(RECT_PLACE_DB)
+	$(MAKE) --no-print-directory equiv EQUIV_DB=$(RECT_PLACE_DB) EQUIV_DIR=$(BUILD)/equiv_rect_placed
+
+equiv-rect: $(RECT_FINAL_DB)
+	$(MAKE) --no-print-directory equiv EQUIV_DB=$(RECT_FINAL_DB) EQUIV_DIR=$(BUILD)/equiv_rect
+
+scan-shift-rect: $(RECT_FINAL_DB)
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RECT_FINAL_DB) SCAN_DIR=$(BUILD)/scan_rect
+
+# PIN CHECK
+# The derivative's pins against its pin plan, on its final DEF or another of
+# its DEFs in RECT_PINS_DEF.
+RECT_PINS_DEF ?= $(RECT_DEF)
+
+.PHONY: check-rect-pins check-rect-pins-case
+check-rect-pins: $(RECT_PINS_DEF)
+	python3 scripts/check_rect_pins.py $(RECT_PINS_DEF)
+
+# A pin off its edge, a pair out of order on the north edge, a sample output
+# pin on the west half and one off the tracks must fail exactly the checks
+# listed beside the case, which tests/cases/rect_pins_bad.py writes.
+check-rect-pins-case:
+	mkdir -p $(RECT_FILES)
+	! python3 scripts/check_rect_pins.py tests/cases/rect_pins_bad.def > $(RECT_FILES)/check_rect_pins_bad.log
+	awk '$$1 == "FAIL" { print $$2 }' $(RECT_FILES)/check_rect_pins_bad.log | diff - tests/cases/rect_pins_bad.expected

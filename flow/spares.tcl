@@ -18,8 +18,9 @@ set cluster_count 60
 set unit_minimum 200        ;# core flops a unit needs to get clusters
 
 # Routing hot spots: the reorder buffer's read band at its west opening and
-# where the channel between its columns crosses it, and the notch's inner
-# corner, x0 y0 x1 y1 in um. No cluster is centred in them.
+# where the channel between its columns crosses it, and on the notched
+# outline the notch's inner corner (SPARE_CORNER_KEEPOUT), x0 y0 x1 y1 in um.
+# No cluster is centred in them.
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
@@ -34,8 +35,8 @@ lassign [macro_box {u_rob.u_ram\[2\]*}] - - - band_bottom
 set gap_east [lindex [macro_box {u_rob.u_ram\[1\]*}] 0]
 set keepouts [list \
   [list [expr {$band_west - 100.0}] [expr {$band_bottom - 60.0}] [expr {$band_west + 60.0}] [expr {$band_top + 50.0}]] \
-  [list [expr {$gap_west - 40.0}] [expr {$band_bottom - 60.0}] [expr {$gap_east + 40.0}] [expr {$band_top + 50.0}]] \
-  {1750 1750 1960 1960}]
+  [list [expr {$gap_west - 40.0}] [expr {$band_bottom - 60.0}] [expr {$gap_east + 40.0}] [expr {$band_top + 50.0}]]]
+if {[info exists ::env(SPARE_CORNER_KEEPOUT)]} { lappend keepouts $::env(SPARE_CORNER_KEEPOUT) }
 utl::info FLW 925 "spare keep-outs [join [lmap box $keepouts { format {(%.0f %.0f %.0f %.0f)} {*}$box }] {, }]"
 
 proc driver_iterm {net} {

@@ -15,10 +15,13 @@ proc um {value} { expr {$value / $::units} }
 proc clean_name {object} { string map {\\ {}} [$object getName] }
 
 # OUTLINE
-# The die is a rectangle less its northeast notch. The notch's inner corner is
-# the one vertex of the outline that is not a corner of its bounding box. The
-# vertices are read from the DEF itself, since the database gives them to Tcl
-# differently in each tool.
+# The base's die is a rectangle less its northeast notch. The notch's inner
+# corner is the one vertex of the outline that is not a corner of its bounding
+# box. The vertices are read from the DEF itself, since the database gives
+# them to Tcl differently in each tool. The derivative's die is a plain
+# rectangle (FLOORPLAN_OUTLINE rectangle), and its notch corner is taken as the
+# die's northeast corner, so that nothing lies in the notch.
+set rectangle [expr {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) eq "rectangle"}]
 set die [$block getDieArea]
 set corner {}
 set def [open $::env(LAYOUT_DEF)]
@@ -31,7 +34,13 @@ foreach {x y} [regexp -all -inline {\d+} $points] {
     set corner [list [um $x] [um $y]]
   }
 }
-check outline [expr {[llength $corner] == 2}] "die [um [$die dx]] x [um [$die dy]] um, notch corner at ([join $corner {, }])"
+set vertices [llength [regexp -all -inline {\d+} $points]]
+if {$rectangle} {
+  check outline [expr {![llength $corner] && $vertices <= 8}] "die [um [$die dx]] x [um [$die dy]] um, [expr {$vertices / 2}] vertices"
+  set corner [list [um [$die xMax]] [um [$die yMax]]]
+} else {
+  check outline [expr {[llength $corner] == 2}] "die [um [$die dx]] x [um [$die dy]] um, notch corner at ([join $corner {, }])"
+}
 if {![llength $corner]} { exit 1 }
 lassign $corner notch_x notch_y
 set die_west [um [$die xMin]]
@@ -83,10 +92,10 @@ foreach inst [$block getInsts] {
   if {[in_notch [um [$box xMax]] [um [$box yMax]]]} { incr notch_cells }
 }
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-set detail [format "%.2f%% (target %.0f%%, pass %.1f to %.1f): cells %.3f, taps %.3f, macros %.3f, notched core %.3f mm2" \
-  $utilization $target $floor $ceiling [expr {$cell_area / 1e6}] [expr {$tap_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}]]
+set detail [format "%.2f%% (target %.0f%%, pass %.1f to %.1f): cells %.3f, taps %.3f, macros %.3f, %s %.3f mm2" \
+  $utilization $target $floor $ceiling [expr {$cell_area / 1e6}] [expr {$tap_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$rectangle ? "core" : "notched core"}] [expr {$core_area / 1e6}]]
 check utilization [expr {$utilization >= $floor && $utilization <= $ceiling}] $detail
-check notch [expr {$notch_cells == 0}] "$notch_cells instances in the notch"
+if {!$rectangle} { check notch [expr {$notch_cells == 0}] "$notch_cells instances in the notch" }
 
 # MACROS
 set macros {}
@@ -107,11 +116,13 @@ proc gap {a b} {
 check macros [expr {[llength $macros] == 10}] "[llength $macros] macros"
 
 # No macro lies within 400 um of the notch's inner corner.
-set nearest 1e9
-foreach inst $macros {
-  set nearest [expr {min($nearest, [gap [box_um $inst] [list $notch_x $notch_y $notch_x $notch_y]])}]
+if {!$rectangle} {
+  set nearest 1e9
+  foreach inst $macros {
+    set nearest [expr {min($nearest, [gap [box_um $inst] [list $notch_x $notch_y $notch_x $notch_y]])}]
+  }
+  check corner_keepout [expr {$nearest >= 400.0}] [format "nearest macro %.1f um from the corner (at least 400)" $nearest]
 }
-check corner_keepout [expr {$nearest >= 400.0}] [format "nearest macro %.1f um from the corner (at least 400)" $nearest]
 
 # Channels of at least 60 um between macros and to every die edge, the notch
 # edges included, and a soft blockage in each one under 100 um.
@@ -190,17 +201,39 @@ foreach inst $macros {
 check orientations [expr {[llength $rob_rows] == 2 && ![llength $wrong]}] \
   "[llength $rob_rows] reorder buffer rows[expr {[llength $wrong] ? ": [join $wrong {; }]" : ""}]"
 
+# On the derivative every 512x32 macro is unrotated or mirrored, so that its
+# met4 supply bars cross the met5 straps, and no row holds more than three.
+if {$rectangle} {
+  set turned {}
+  set rows {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    if {[$inst getOrient] ni {R0 MX MY R180}} { lappend turned "[clean_name $inst] [$inst getOrient]" }
+    dict lappend rows [lindex [box_um $inst] 1] [clean_name $inst]
+  }
+  set crowded [dict filter $rows script {y names} { expr {[llength $names] > 3} }]
+  check macro_rows [expr {![llength $turned] && ![dict size $crowded]}] \
+    "[dict size $rows] rows of 512x32 macros, at most [tcl::mathfunc::max 0 {*}[lmap {y names} $rows { llength $names }]] a row[expr {[llength $turned] ? ", turned: [join $turned {; }]" : ""}]"
+}
+
 # Placement of the groups: staging north of the corner keep-out and west of
 # the notch, the reorder buffer under the notch, the table in the southwest.
+# On the derivative staging takes the upper two thirds, the reorder buffer
+# the east two thirds below the top quarter, and the table the south quarter
+# of the west two thirds.
 set misplaced {}
 foreach inst $macros {
   lassign [box_um $inst] x1 y1 x2 y2
   set name [clean_name $inst]
-  switch -glob $name {
-    u_wstage.* { set good [expr {$x2 < $notch_x && $y2 > $notch_y}] }
-    u_rob.*    { set good [expr {$x2 > $notch_x && $y2 < $notch_y}] }
-    u_traj.*   { set good [expr {$x2 < ($die_west + $die_east) / 2 && $y2 < $notch_y / 2}] }
-    default    { set good 0 }
+  set third [expr {($die_east - $die_west) / 3}]
+  switch -glob $rectangle,$name {
+    0,u_wstage.* { set good [expr {$x2 < $notch_x && $y2 > $notch_y}] }
+    0,u_rob.*    { set good [expr {$x2 > $notch_x && $y2 < $notch_y}] }
+    0,u_traj.*   { set good [expr {$x2 < ($die_west + $die_east) / 2 && $y2 < $notch_y / 2}] }
+    1,u_wstage.* { set good [expr {$y1 > $die_north / 3}] }
+    1,u_rob.*    { set good [expr {$x1 > $die_west + $third && $y1 > $die_north / 5 && $y2 < $die_north * 0.75}] }
+    1,u_traj.*   { set good [expr {$x2 < $die_east - $third && $y2 < $die_north / 4}] }
+    default      { set good 0 }
   }
   if {!$good} { lappend misplaced $name }
 }
@@ -234,6 +267,8 @@ proc on_edge {patterns edge} {
         notch_west  { set good [expr {abs($x - $::notch_x) <= 2.0 && $y > $::notch_y}] }
         notch_north { set good [expr {abs($y - $::notch_y) <= 2.0 && $x > $::notch_x}] }
         south_west  { set good [expr {abs($y - $::die_south) <= 2.0 && $x < ($::die_west + $::die_east) / 2}] }
+        south_east  { set good [expr {abs($y - $::die_south) <= 2.0 && $x > ($::die_west + $::die_east) / 2}] }
+        north       { set good [expr {abs($y - $::die_north) <= 2.0}] }
       }
       if {!$good} { lappend stray $name }
     }
@@ -242,18 +277,23 @@ proc on_edge {patterns edge} {
     "$count pins[expr {[llength $stray] ? ", off the edge: [lrange $stray 0 4]" : ""}]"
 }
 on_edge {s_axis_*} west
-on_edge {m_axis_*} east
-on_edge {ddr_aw* ddr_w* ddr_b*} notch_west
-on_edge {ddr_ar* ddr_r*} notch_north
 on_edge {reg_* core_clk core_rst_n cfg_clk cfg_rst_n scan_* test_mode} south_west
+if {$rectangle} {
+  on_edge {m_axis_*} south_east
+  on_edge {ddr_*} north
+} else {
+  on_edge {m_axis_*} east
+  on_edge {ddr_aw* ddr_w* ddr_b*} notch_west
+  on_edge {ddr_ar* ddr_r*} notch_north
 
-# The south edge's east half stays free for revision B.
-set taken {}
-foreach centre [pin_centres *] {
-  lassign $centre name x y
-  if {abs($y - $die_south) <= 2.0 && $x >= ($die_west + $die_east) / 2} { lappend taken $name }
+  # The south edge's east half stays free for revision B.
+  set taken {}
+  foreach centre [pin_centres *] {
+    lassign $centre name x y
+    if {abs($y - $die_south) <= 2.0 && $x >= ($die_west + $die_east) / 2} { lappend taken $name }
+  }
+  check south_east_free [expr {![llength $taken]}] "[llength $taken] pins on the south edge's east half"
 }
-check south_east_free [expr {![llength $taken]}] "[llength $taken] pins on the south edge's east half"
 
 # Order along the notch edges: AW and B nearest the corner with W data north
 # of them, AR nearest the corner with R data east of it.
@@ -265,16 +305,38 @@ proc extent {patterns axis} {
   if {![llength $values]} { return {none none} }
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
-set address_y [extent {ddr_aw* ddr_b*} y]
-set wdata_y [extent {ddr_wdata*} y]
-set address_x [extent {ddr_ar*} x]
-set rdata_x [extent {ddr_rdata*} x]
-set ordered [expr {"none" ni [concat $address_y $wdata_y $address_x $rdata_x]}]
-if {$ordered} {
-  set ordered [expr {[lindex $address_y 1] < [lindex $wdata_y 0] && [lindex $address_x 1] < [lindex $rdata_x 0]}]
+# On the derivative's north edge each data lane, bits 32k to 32k + 31, lies
+# within 700 um of the middle of the macro that it serves.
+if {$rectangle} {
+  set far {}
+  foreach {bus array} {ddr_wdata u_wstage.u_ram ddr_rdata u_rob.u_ram} {
+    for {set lane 0} {$lane < 4} {incr lane} {
+      set xs {}
+      for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
+        foreach centre [pin_centres "$bus\\\[$bit\\\]"] { lappend xs [lindex $centre 1] }
+      }
+      set macro_x none
+      foreach inst $macros {
+        if {[string match "$array?$lane?.*" [clean_name $inst]]} { set macro_x [expr {([lindex [box_um $inst] 0] + [lindex [box_um $inst] 2]) / 2}] }
+      }
+      if {[llength $xs] != 32 || $macro_x eq "none"} { lappend far "$bus lane $lane unmatched"; continue }
+      set mean [expr {[tcl::mathop::+ {*}$xs] / 32.0}]
+      if {abs($mean - $macro_x) > 700.0} { lappend far [format "%s lane %d at x %.0f, macro at %.0f" $bus $lane $mean $macro_x] }
+    }
+  }
+  check pin_order [expr {![llength $far]}] "[expr {[llength $far] ? [join $far {; }] : "8 data lanes over their macros"}]"
+} else {
+  set address_y [extent {ddr_aw* ddr_b*} y]
+  set wdata_y [extent {ddr_wdata*} y]
+  set address_x [extent {ddr_ar*} x]
+  set rdata_x [extent {ddr_rdata*} x]
+  set ordered [expr {"none" ni [concat $address_y $wdata_y $address_x $rdata_x]}]
+  if {$ordered} {
+    set ordered [expr {[lindex $address_y 1] < [lindex $wdata_y 0] && [lindex $address_x 1] < [lindex $rdata_x 0]}]
+  }
+  check pin_order $ordered \
+    "AW and B up to y [lindex $address_y 1], W data from [lindex $wdata_y 0]; AR up to x [lindex $address_x 1], R data from [lindex $rdata_x 0]"
 }
-check pin_order $ordered \
-  "AW and B up to y [lindex $address_y 1], W data from [lindex $wdata_y 0]; AR up to x [lindex $address_x 1], R data from [lindex $rdata_x 0]"
 
 # ROUTING LAYERS
 # The flow routes signals on met1 to met4, and the supply pins are on met5.
