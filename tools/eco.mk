@@ -77,13 +77,18 @@ check-revb: check-revb-pins check-revb-pins-case check-revb-clock-tree equiv-rev
 # Every net of each final layout routed again globally with the flow's
 # reserve (flow/congestion.tcl), one session each, so that layouts compare on
 # equal terms whatever their own incremental routes left.
+# The derivative's boxes are the north band, where both AXI data buses
+# enter, its read band and the band's west mouth.
 CONGESTION_DIR := build/congestion
-CONGESTION_DBS := base:$(FINAL_DB) revb:$(REVB_DB)
+CONGESTION_DBS := base:$(FINAL_DB) revb:$(REVB_DB) rect:$(RECT_FINAL_DB)
+CONGESTION_BOXES_rect := north_band {0 2830 2400 3040} read_band {757 1120 2400 1500} west_mouth {757 1120 917 1500}
 
 .PHONY: congestion
-congestion: $(FINAL_DB) $(REVB_DB)
+congestion: $(FINAL_DB) $(REVB_DB) $(RECT_FINAL_DB)
 	mkdir -p $(CONGESTION_DIR)
 	set -o pipefail; for pair in $(CONGESTION_DBS); do \
+	  name=$${pair%%:*}; boxes_base=; boxes_revb=; boxes_rect='$(CONGESTION_BOXES_rect)'; \
+	  boxes_name=boxes_$$name; if [ -n "$${!boxes_name}" ]; then export CONGESTION_BOXES="$${!boxes_name}"; else unset CONGESTION_BOXES; fi; \
 	  CONGESTION_DB=$${pair#*:} CONGESTION_REPORT=$(CONGESTION_DIR)/$${pair%%:*}.rpt \
 	  $(shell sed -n "s/^export \(M[AI][XN]_[A-Z_]*LAYER\) = /\1=/p" flow/config.mk) \
 	  $(LAYOUT) -threads $(NUM_CORES) -exit flow/congestion.tcl > $(CONGESTION_DIR)/$${pair%%:*}.log 2>&1 || exit 1; \

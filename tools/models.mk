@@ -3,7 +3,7 @@
 # constraints shipped with it, and held to the block's flat timing port by
 # port at every corner and at both grades. The shipped constraints are a
 # view of their own, written from flat timing of the view's netlist and SPEF.
-MODEL_REVISIONS := base revb
+MODEL_REVISIONS := base revb rect
 MODEL_WORK := $(BUILD)/models
 MODEL_THREADS := 4
 
@@ -78,7 +78,7 @@ endef
 $(foreach revision,$(MODEL_REVISIONS),$(eval $(call revision_models,$(revision))))
 $(foreach revision,$(MODEL_REVISIONS),$(foreach grade,$(MODEL_GRADES),$(eval $(call grade_models,$(revision),$(grade)))))
 
-# Both grades of both revisions
+# Both grades of each layout
 .PHONY: check-models
 check-models: $(foreach revision,$(MODEL_REVISIONS),check-models-$(revision) check-models-$(revision)-80)
 

@@ -78,7 +78,7 @@ $(VIEWS_DIR)/$(1)/mseq_spares.csv: $(2) flow/spare_list.tcl
 	mkdir -p $$(VIEW_WORK_$(1))
 	VIEW_DB=$(2) VIEW_SPARES=$$@ $(LAYOUT) -exit flow/spare_list.tcl > $$(VIEW_WORK_$(1))/spares.log 2>&1
 
-# Abstract on the notched outline
+# Abstract on the outline, notched or not
 $(VIEWS_DIR)/$(1)/mseq.lef: $(2) flow/abstract.tcl scripts/notch_abstract.py
 	mkdir -p $$(VIEW_WORK_$(1))
 	VIEW_DB=$(2) VIEW_WORK=$$(VIEW_WORK_$(1)) $(LAYOUT) -exit flow/abstract.tcl > $$(VIEW_WORK_$(1))/abstract.log 2>&1
@@ -104,8 +104,11 @@ endef
 $(eval $(call revision_views,base,$(FINAL_DB),$(SIGNOFF_GDS),$(SIGNOFF_VERILOG),constraints/mseq_func.sdc,constraints/mseq_shift.sdc,constraints/mseq_80_func.sdc))
 $(eval $(call revision_views,revb,$(REVB_DB),$(REVB_GDS),$(REVB_NETLIST),$(REVB_FUNC_SDC),$(REVB_SHIFT_SDC),$(REVB_FUNC_80_SDC)))
 
+# The derivative takes revision B's budgets and constraints.
+$(eval $(call revision_views,rect,$(RECT_FINAL_DB),$(RECT_GDS),$(RECT_VERILOG),$(REVB_FUNC_SDC),$(REVB_SHIFT_SDC),$(REVB_FUNC_80_SDC)))
+
 .PHONY: views
-views: views-base views-revb
+views: views-base views-revb views-rect
 
 # A copy of the base's functional constraints whose AXI4 inputs have lost
 # their reference pin must fail the read-back at every corner, in setup and
