@@ -166,6 +166,17 @@ picture: $(SIGNOFF_DEF) flow/image.tcl
 	  openroad -no_init -exit flow/image.tcl
 	convert $(BUILD)/mseq_routed_full.png -resize 800x -colors 32 -strip doc/images/mseq_routed.png
 
+# The same for the rectangular derivative, routed and placed
+.PHONY: rect-picture
+rect-picture: $(RECT_DEF) $(RECT_PLACE_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RECT_DEF) \
+	  LAYOUT_IMAGE=$(BUILD)/rect_routed_full.png LAYOUT_RESOLUTION=0.5 LAYOUT_ROUTING="met3 met4" \
+	  openroad -no_init -exit flow/image.tcl
+	convert $(BUILD)/rect_routed_full.png -resize 640x -colors 32 -strip doc/images/mseq_rect_routed.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RECT_PLACE_DEF) \
+	  LAYOUT_IMAGE=$(BUILD)/rect_placed_full.png LAYOUT_RESOLUTION=0.5 openroad -no_init -exit flow/image.tcl
+	convert $(BUILD)/rect_placed_full.png -resize 640x -colors 32 -strip runs/images/34_rect_placed.png
+
 # R CHANNEL CONE PICTURE
 # Revision B's busy lookup (yellow), the cone behind the tag release or its
 # copies and selectors (cyan), the register inputs (red) and the R channel's
