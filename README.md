@@ -160,7 +160,7 @@ The worst 20 paths of each revision at 12.0 ns fall into these classes:
 
 | Class | Paths (base, revision B) | Slack at 12.0 ns | What the path spends | Change it would need |
 |---|---|---|---|---|
-| `ddr_rid` through the tag release into the bank timers of `u_sched` (revision B) | 0, 20 | +0.054 to +0.337 ns | 6.57 ns outside (55%), 3.72 ns in 21 cells | Placement and sizing of the decomposed cone gain tenths of a ns at most. Past 84 MHz it needs an RTL stage: register the R channel ahead of the tag lookup. The freed tag is then named in the AR register one edge later, so full rate holds only to 24 x NUM_TAGS - 2 (646) cycles of read latency, against 647 now. |
+| `ddr_rid` through the tag release into the bank timers of `u_sched` (revision B) | 0, 20 | +0.054 to +0.337 ns | 6.57 ns outside (55%), 3.72 ns in 21 cells | Placement and sizing of the decomposed cone gain tenths of a ns at most. Past 84 MHz the path has no fix that keeps the requirements. A register stage on the R channel ahead of the tag lookup would name the freed tag in the AR register one edge later, so full rate would hold only to 24 x NUM_TAGS - 2 (646) cycles of read latency. The requirements ask for full rate under 24 x NUM_TAGS cycles, to 647 with 27 tags, so the stage misses a requirement at every tag count (review row R47). 28 tags, within the accepted 16 to 32 and the reorder buffer's 32 slots, would keep full rate to 670 cycles, past today's 647, but short of the 671 that 28 tags are held to. |
 | Register to register in `u_sched`, the request queue's count into the head flags | 1, 0 | +0.670 ns | 9.16 ns (76%) in 30 cells | Sizing and placement, which the flow did not need at 12.5 ns; the path limits the base at 11.33 ns. |
 | Register to register in the steppers of `u_traj` (delay offset into the burst and ring adders) | 8, 0 | +0.793 to +0.929 ns | 9.2 to 9.5 ns (77 to 79%) in 25 to 28 cells | Sizing and placement. |
 | `scan_en` into the scan enables of `u_rob` and `u_sched` flops | 10, 0 | +0.855 to +0.934 ns | 4.80 ns outside (40%), 4.6 to 4.8 ns in the scan enable tree of 14 cells | The tree: the scan enable tree's buffering and placement. The port keeps its 40% at every grade. |

@@ -100,3 +100,4 @@ Worst 20 paths: each stage in ns and in % of the path's cycle (the period, or th
 
 SHORTEST 11.8819 ns (84.16 MHz) meets setup with +0.0003 ns; 11.8790 ns misses by 0.0007 ns
 
+Note added in release 4.0: the README of release 3.0 offered, for revision B's R channel paths past 84 MHz, a register stage ahead of the tag lookup that leaves full rate to 24 x NUM_TAGS - 2 (646) cycles of read latency. The requirements ask for full rate under 24 x NUM_TAGS cycles (647 with 27 tags), so that stage would miss a requirement at every tag count; 28 tags would give 670 cycles but be held to 671. No change is offered for those paths (review row R47).
