@@ -23,6 +23,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIBS) $(SYNTH_
 # constraints that its placement reads and its own floorplan scripts. The
 # copy of the constraints is compared by content on every run, so that a
 # change of them places the design again whatever the files' dates.
+# Each of the flow's steps is called on its own, because two layouts built
+# side by side share make's job slots, and two steps named in one call then
+# run at once.
 .PHONY: layout-sdc
 define LAYOUT_RULES
 $(2)/1_2_yosys.sdc: $(3) layout-sdc
@@ -30,7 +33,8 @@ $(2)/1_2_yosys.sdc: $(3) layout-sdc
 	cmp -s $$< $$@ || cp $$< $$@
 
 $(2)/2_floorplan.odb: $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $$(FLOORPLAN_SCRIPTS) $(4) $$(SRAM_LIBS) $$(SRAM_LEFS)
-	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-1_synth do-floorplan
+	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-1_synth
+	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-floorplan
 
 $(2)/3_place.odb: $(2)/2_floorplan.odb $$(PLACE_SCRIPTS)
 	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-place
@@ -42,7 +46,8 @@ $(2)/5_route.odb: $(2)/4_cts.odb $$(ROUTE_SCRIPTS)
 	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-route
 
 $(2)/6_final.odb: $(2)/5_route.odb
-	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-finish do-gds
+	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-finish
+	$$(FLOW_MAKE) FLOW_VARIANT=$(1) do-gds
 
 $(2)/6_final.gds: $(2)/6_final.odb
 
