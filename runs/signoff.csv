@@ -17,6 +17,60 @@ mseq,setup_slack_ns,1.65532
 mseq,synth_cells,30165
 mseq,timed_endpoints,67454
 mseq,wire_length_um,3.01627e+06
+mseq-80,bench_cycles,4414
+mseq-80,bench_in_samples_per_cycle,4
+mseq-80,bench_out_samples_per_cycle,4
+mseq-80,bench_window_end_ns,52681.2
+mseq-80,bench_window_start_ns,15181.2
+mseq-80,cell_area_um2,560380
+mseq-80,core_area_um2,8.04314e+06
+mseq-80,die_area_um2,8.1696e+06
+mseq-80,excepted_endpoints,862
+mseq-80,exceptions,15
+mseq-80,hold_slack_ns,0.109834
+mseq-80,max_delays_ns,12.5
+mseq-80,period_ns,12.5
+mseq-80,power_mw,117.593
+mseq-80,setup_slack_ns,1.15532
+mseq-80,synth_cells,30165
+mseq-80,timed_endpoints,67454
+mseq-80,wire_length_um,3.01627e+06
+mseq-rect,bench_cycles,4392
+mseq-rect,bench_in_samples_per_cycle,4
+mseq-rect,bench_out_samples_per_cycle,4
+mseq-rect,bench_window_end_ns,55902.8
+mseq-rect,bench_window_start_ns,15900.8
+mseq-rect,cell_area_um2,568299
+mseq-rect,core_area_um2,7.17796e+06
+mseq-rect,die_area_um2,7.296e+06
+mseq-rect,excepted_endpoints,850
+mseq-rect,exceptions,15
+mseq-rect,hold_slack_ns,0.088444
+mseq-rect,max_delays_ns,13.333
+mseq-rect,period_ns,13.333
+mseq-rect,power_mw,114.171
+mseq-rect,setup_slack_ns,0.730221
+mseq-rect,synth_cells,30165
+mseq-rect,timed_endpoints,67532
+mseq-rect,wire_length_um,3.2502e+06
+mseq-rect-80,bench_cycles,4414
+mseq-rect-80,bench_in_samples_per_cycle,4
+mseq-rect-80,bench_out_samples_per_cycle,4
+mseq-rect-80,bench_window_end_ns,52681.2
+mseq-rect-80,bench_window_start_ns,15181.2
+mseq-rect-80,cell_area_um2,568299
+mseq-rect-80,core_area_um2,7.17796e+06
+mseq-rect-80,die_area_um2,7.296e+06
+mseq-rect-80,excepted_endpoints,850
+mseq-rect-80,exceptions,15
+mseq-rect-80,hold_slack_ns,0.088444
+mseq-rect-80,max_delays_ns,12.5
+mseq-rect-80,period_ns,12.5
+mseq-rect-80,power_mw,118.558
+mseq-rect-80,setup_slack_ns,0.353221
+mseq-rect-80,synth_cells,30165
+mseq-rect-80,timed_endpoints,67532
+mseq-rect-80,wire_length_um,3.2502e+06
 mseq-revb,bench_cycles,4392
 mseq-revb,bench_in_samples_per_cycle,4
 mseq-revb,bench_out_samples_per_cycle,4
@@ -36,24 +90,6 @@ mseq-revb,setup_slack_ns,0.657318
 mseq-revb,synth_cells,30165
 mseq-revb,timed_endpoints,67454
 mseq-revb,wire_length_um,3.18245e+06
-mseq-80,bench_cycles,4414
-mseq-80,bench_in_samples_per_cycle,4
-mseq-80,bench_out_samples_per_cycle,4
-mseq-80,bench_window_end_ns,52681.2
-mseq-80,bench_window_start_ns,15181.2
-mseq-80,cell_area_um2,560380
-mseq-80,core_area_um2,8.04314e+06
-mseq-80,die_area_um2,8.1696e+06
-mseq-80,excepted_endpoints,862
-mseq-80,exceptions,15
-mseq-80,hold_slack_ns,0.109834
-mseq-80,max_delays_ns,12.5
-mseq-80,period_ns,12.5
-mseq-80,power_mw,117.593
-mseq-80,setup_slack_ns,1.15532
-mseq-80,synth_cells,30165
-mseq-80,timed_endpoints,67454
-mseq-80,wire_length_um,3.01627e+06
 mseq-revb-80,bench_cycles,4414
 mseq-revb-80,bench_in_samples_per_cycle,4
 mseq-revb-80,bench_out_samples_per_cycle,4
