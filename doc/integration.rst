@@ -7,7 +7,8 @@ grid up to met5, and it is placed under the DDR3 controller, which sits in the n
 its northeast corner. The chip carries two instances, one for each link direction, each
 on its own DDR3 channel.
 
-We hand off two revisions of the same netlist. The base revision has the sample output
+We hand off two revisions of the same netlist, and a rectangular derivative of it
+(section Rectangular derivative). The base revision has the sample output
 on the east edge. Revision B is an ECO on the base's routed database that moves the
 sample output to the east half of the south edge and meets tighter port budgets. Both
 are signed off (see the README for the runs), and the chip floorplan chooses one. Each
@@ -697,6 +698,95 @@ worse in the model, by up to 0.306 ns at ss, 0.170 ns at tt and 0.115 ns at ff
 clock path that an output's register shares with the reference register. The model has a
 single clock pin and cannot see that shared path. The ``reg_`` outputs, on the short
 ``cfg_clk`` tree, lose at most 0.137 ns.
+
+Rectangular derivative
+----------------------
+
+The derivative, ``mseq_rect``, is the same netlist laid out anew for a chip floorplan
+that gives the block a plain rectangular slot, with the DDR3 controller along its north
+side. It has its own layout and views (``build/views/rect``, the same files as the
+revisions') and its own sign-off configurations, ``signoff/mseq_rect.toml`` and
+``signoff/mseq_rect_80.toml``. Everything the sections above say of the ports, resets,
+scan, spares and the models' use holds for it, except where this section differs.
+
+- The die is 2,400 x 3,040 um, a plain rectangle, with the core 10 um inside every edge.
+  The LEF abstract's SIZE is the die, and it has no notch.
+- The supply pins are the met5 straps at the revisions' width and pitch, over the whole
+  core.
+- The budgets are revision B's: ``ddr_`` 7.3 ns (6.844 ns at 80 MHz), ``m_axis_``
+  6.7 ns (6.281 ns), ``s_axis_`` 5.3 ns (4.969 ns), ``reg_`` 16 ns, scan 40%. Its
+  constraints are revision B's files.
+
+.. list-table:: Derivative's pins
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Group
+     - Pins
+     - Edge and order
+   * - ``ddr_``
+     - 398
+     - North edge, met2, from x = 100 um eastward at 5.52 um: ``ddr_wdata[64:95]``,
+       ``ddr_wdata[0:31]``, ``ddr_wstrb``, ``ddr_wvalid``, ``ddr_wready``, ``ddr_wlast``,
+       AW, B, ``ddr_wdata[32:63]``, AR, ``ddr_rvalid``, ``ddr_rready``, ``ddr_rlast``,
+       ``ddr_rid``, ``ddr_rresp``, ``ddr_rdata[0:31]``, ``[64:95]``, ``[32:63]``,
+       ``[96:127]``, ``ddr_wdata[96:127]`` (to x = 2,291.49 um)
+   * - ``s_axis_``
+     - 130
+     - West edge, met3, from y = 1,880 um upward at 4.76 um, in the revisions' order
+   * - ``m_axis_``
+     - 145
+     - South edge, met2, from x = 1,260 um eastward at 7.36 um to x = 2,320 um, in the
+       revisions' order
+   * - ``reg_``
+     - 75
+     - South edge, from x = 100 um eastward at 8.28 um, as in the revisions
+   * - Register clock and reset
+     - 2
+     - South edge, ``cfg_clk`` at x = 730 um and ``cfg_rst_n`` at 750 um
+   * - Core clock, reset and scan enable
+     - 3
+     - South edge, ``core_rst_n`` at x = 789.6 um, ``core_clk`` at 809.4 um and
+       ``scan_en`` at 829.2 um
+   * - Test
+     - 17
+     - South edge, from x = 880 um eastward at 8.28 um: ``test_mode``,
+       ``scan_in[0:7]``, ``scan_out[0:7]``
+
+.. list-table:: Derivative's core clock tree, measured (run 34)
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion (ns)
+     - Window (ns)
+     - Earliest to latest (ns)
+     - Clock gates (ns)
+   * - ss_100C_1v60
+     - 3.494
+     - 0.443
+     - 3.330 to 3.773
+     - 2.939 to 3.228
+   * - tt_025C_1v80
+     - 1.918
+     - 0.266
+     - 1.816 to 2.082
+     - 1.630 to 1.805
+   * - ff_n40C_1v95
+     - 1.272
+     - 0.170
+     - 1.204 to 1.374
+     - 1.098 to 1.211
+
+``cfg_clk`` has a mean insertion of 1.049 ns at ss with a 0.050 ns window. The tree has
+1,741 gate copies on ``core_clk``. The chip should assume 3.5 ns of insertion at ss at
+either grade, as for the revisions.
+
+Sign-off gives the derivative, on the workload at tt, 114.2 mW at 75 MHz and 118.6 mW at
+80 MHz, and a worst setup slack at ss of +0.730 and +0.353 ns (run 34). Its Liberty
+models serve both grades, and ``make check-models`` finds no port of either grade more
+than 10 ps better in the model than in flat timing. Its delivered constraints name
+``u_compress.gather[198]$_DFF_P_/CLK`` and ``u_cfg_port.cfg_address[6]$_DFF_P_/CLK`` as
+the reference registers.
 
 What is estimated or not signed off
 -----------------------------------

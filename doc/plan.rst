@@ -550,13 +550,13 @@ The ``core_clk`` tree starts at its pin near the middle of the south edge. The t
 budgets assume an insertion delay of 3.5 ns and a skew of 0.6 ns, so the tree is built
 to:
 
-- a mean insertion delay of 3.5 ns at ss within 0.1 ns, over the register clock pins and
+- a mean insertion delay of 3.5 ns at ss within 0.05 ns, over the register clock pins and
   the 20 SRAM clock pins,
 - all of those pins inside a 0.6 ns window, at every corner.
 
 The top times its paths to and from our ports against a clock at 3.5 ns. An error in
 the mean is lost in full on each of those paths, on setup one way and on hold the other,
-so the mean is held to 0.1 ns.
+so the mean is held to 0.05 ns (0.1 ns up to release 2.1).
 
 A clock gate is a node of the tree, not an end point. Its clock pin leads its flops by
 the gate delay, about 0.46 ns at ss, so it is left out of the mean and the window and
@@ -583,14 +583,18 @@ The tree is built as follows:
   13 to 15 levels below the root. The tree comes out at about 2.9 ns at ss on the
   placement estimates.
 - ``clkbuf_8`` cells between the pin and the root bring the mean on the estimates to
-  3.28 ns, where the tree alone falls short of it. With most flops behind gates from
-  release 2.0 on, the tree alone comes to about 3.43 ns and needs no root buffer. The last of them takes the size, of five, that lands nearest, which has been
-  within 0.06 ns. Every sink gets the same delay, so the window does not change.
+  a target below 3.5 ns, where the tree alone falls short of it: 3.22 ns on the base,
+  whose tree alone comes to 2.79 ns at 12.5 ns, and 3.02 ns on the rectangular
+  derivative, whose tree alone is 2.91 ns. The last of them takes the size, of five,
+  that lands nearest, which has been within 0.06 ns. Every sink gets the same delay, so
+  the window does not change.
 - Routing and the repair of the tree on the routed wires add 0.07 to 0.26 ns to the
-  mean over five layouts. So once the routed tree is repaired, the mean is measured
-  again on the extracted wires, and the last root buffer is resized, or one more is
-  added, whichever lands nearest 3.5 ns. Only that buffer's nets are routed again.
-  On the closed base this gave 3.473 ns (run 11).
+  mean on the notched outline and 0.45 ns on the derivative. So once the routed tree is
+  repaired, the mean is measured again on the extracted wires, and the last two root
+  buffers are resized, or one more is added, whichever lands nearest 3.5 ns. Only the
+  changed buffers' nets are routed again. The stage reads the mean by running the tree
+  check itself, because the router's own extraction read it 0.027 ns low (review row
+  R46): 3.503 ns on the base and 3.494 ns on the derivative.
 
 The clock tree script of the project measures the mean and the window at every corner
 and mode on the routed design, because sign-off's figures leave out macro clock pins.
