@@ -529,3 +529,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.560
      - base placement
+   * - `34 <34_rect_floorplan.rst>`_ derivative, layout A (WS3 in row 3)
+     - uncommitted, before row D6
+     - routed
+     - +0.21 at 12.5 ns (flow)
+     - 0
+     - not read
+     - 859 edges (global route)
+     - 0
+     - 0.552
+     - 45.7% (placed)
+   * - `34 <34_rect_floorplan.rst>`_ derivative, layout B
+     - 485f5c9
+     - sign-off at both grades with --record, SIGNOFF PASS
+     - +0.730 at 13.333 ns; +0.353 at 12.5 ns
+     - 0
+     - +0.088
+     - 21 edges (global route); 36 routed again, none in the north band
+     - 0 (sign-off)
+     - 0.568
+     - 45.97% (final layout)
