@@ -93,7 +93,7 @@ from the tree check (row R46), and ``make check-rect-clock-tree`` reads the same
      - 1.918 ns
      - 0.266 ns
    * - ff_n40C_1v95
-     - (reported)
+     - 1.272 ns
      - 0.170 ns (1.204 to 1.374)
 
 Result
@@ -104,3 +104,32 @@ scratch: 36 edges over the reserve (43 tracks), none in the north band where bot
 data buses enter, 4 in the read band and 1 at its west mouth. A first full sign-off of
 ``signoff/mseq_rect.toml`` on it passed every check but the record, which had no row
 yet: setup at ss +0.730 ns, hold at ff +0.088 ns, power 114.17 mW, utilization 45.7%.
+Both configurations were then run again on the same layout with ``--record`` (8 jobs
+each, side by side), which wrote their rows of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at ss
+     - Hold at ff
+     - Power at tt
+     - IR drop
+   * - ``signoff/mseq_rect.toml``
+     - SIGNOFF PASS, 29 checks
+     - +0.730 ns
+     - +0.088 ns
+     - 114.17 mW
+     - 0.039%
+   * - ``signoff/mseq_rect_80.toml``
+     - SIGNOFF PASS, 29 checks
+     - +0.353 ns
+     - +0.088 ns
+     - 118.56 mW
+     - 0.040%
+
+The views and ``make check-models`` at both grades, ``make check-rect`` (pins, floorplan
+of the final DEF, tree, equivalence of the placed and final netlists, scan shift) and
+the gate-level runs in Verilator with the state comparison passed on this layout
+before the release run. Its final DEF has md5 704e8497d9e8f51f84715a92e45741d3.
