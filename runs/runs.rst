@@ -549,3 +549,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.568
      - 45.97% (final layout)
+   * - `35 <35_release_4_0.rst>`_ make signoff and release, derivative
+     - 2a6d1bb (11b45a4 at sign-off)
+     - sign-off at both grades, SIGNOFF PASS; --release at both grades SIGNOFF PASS
+     - +0.730 at 13.333 ns; +0.353 at 12.5 ns
+     - 0
+     - +0.088
+     - 36 edges routed again, none in the north band
+     - 0 (sign-off)
+     - 0.568
+     - 45.97% (final layout)
+   * - `35 <35_release_4_0.rst>`_ make signoff, base and revision B
+     - 2a6d1bb (11b45a4 at sign-off)
+     - sign-off at both grades, SIGNOFF PASS; layouts identical to run 33
+     - as run 33
+     - 0
+     - +0.110
+     - as run 33
+     - 0 (sign-off)
+     - 0.560
+     - as run 33

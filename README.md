@@ -8,146 +8,173 @@ and hands them to the interpolator on a 128-bit AXI4-Stream output, with the fra
 delay in TUSER. The block is built in sky130 (sky130_fd_sc_hd cells and ten sky130 SRAM
 macros), flat, on a notched outline under the DDR controller. It ships in two
 revisions: the base, and revision B, an ECO on the base's routed database that moves the
-sample output to the south edge and meets tighter port budgets. Each revision has one
-layout, signed off in two speed grades: 75 MHz, the specification's, and 80 MHz, for the
-emulator's faster model. Release 2.0 added clock gates on most register groups and every
-SRAM port, release 2.1 proved that RTL equal to release 1.3's, and release 3.0 builds
-both revisions anew at 12.5 ns.
+sample output to the south edge and meets tighter port budgets. A rectangular
+derivative, `mseq_rect`, lays the same netlist out anew for a plain rectangular slot
+with the DDR controller to the north. Each layout is signed off in two speed grades:
+75 MHz, the specification's, and 80 MHz, for the emulator's faster model. Release 2.0
+added clock gates on most register groups and every SRAM port, release 2.1 proved that
+RTL equal to release 1.3's, release 3.0 built both revisions anew at 12.5 ns, and
+release 4.0 adds the derivative.
 
-![Routed layout](doc/images/mseq_routed.png)
+<img src="doc/images/mseq_routed.png" alt="Routed layout" width="400">
 
-The routed base of release 3.0 (run 33's layout): macros (pink), standard cells (grey),
-and met3 (green) and met4 (red) wires, drawn by `make picture`.
+The routed base (the layout of runs 33 and 35, identical): macros (pink), standard
+cells (grey), and met3 (green) and met4 (red) wires, drawn by `make picture`.
 
-![Clock gates](doc/images/mseq_gates.png)
+## Release 4.0
 
-The base's clock gates, drawn by `make gate-picture` from the same layout. Every clock
+Release 4.0 is the commit of this README. One `make signoff` from a clean clone of
+commit 2a6d1bb (brought to 11b45a4, which adds only the derivative's recorded figures,
+before its sign-off runs), standing in the project's folder where sign-off's lock check
+finds the locked copies, rebuilt the three layouts from synthesis on, wrote their views, ran
+the project's own checks on each and signed off all six configurations (run 35). The RTL
+is release 2.1's.
+
+| Configuration | `make signoff` (run 35) | `signoff run --release` (run 35) |
+|---|---|---|
+| `signoff/mseq.toml`, base, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) | not run |
+| `signoff/mseq_revb.toml`, revision B, 75 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | not run |
+| `signoff/mseq_80.toml`, base, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) | run 33, SIGNOFF PASS on the same DEF |
+| `signoff/mseq_revb_80.toml`, revision B, 80 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | run 33, SIGNOFF PASS on the same DEF |
+| `signoff/mseq_rect.toml`, derivative, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (25 min) |
+| `signoff/mseq_rect_80.toml`, derivative, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (25 min) |
+
+The base's and revision B's final DEFs are byte-identical to release 3.0's (base md5
+042ce7c34f075e8f38fdec109d38c5ff, revision B b47196159d59c47c27b4e570cdf8d350), so their
+figures did not move and their rows of `runs/signoff.csv` stand. The derivative's final
+DEF (md5 704e8497d9e8f51f84715a92e45741d3) is the one of run 34, on which its two
+configurations were recorded with `--record`. `make signoff` took 150 min, half of it for the six sign-off runs, two at a time; its
+first start stopped within a minute on a fault of the new make rules (the flow's steps
+of two layouts built side by side ran out of order), fixed in 2a6d1bb. CI (`.ci/run`,
+clean clone of 11b45a4, empty HOME) passed in 19 min 19 s. The commits after 11b45a4
+change only `doc/`, `runs/`, `tools/README.rst` and this file. Nothing stands in
+`signoff/pending`.
+
+Changes since release 3.0 (d029faf), in runs 34 and 35:
+
+- The rectangular derivative: a section of the specification (Rectangular derivative)
+  with its outline, pins, budgets at both grades and a floorplan derived from the data
+  flow; its own macro, pin and grid-position scripts (`flow/rect_grid.tcl`,
+  `flow/macros_rect.tcl`, `flow/pins_rect.tcl`), with every other stage shared through
+  the flow's settings; its own pin check and the floorplan check's rules for a
+  rectangle, each with a bad case; two sign-off configurations; views, models and every
+  own check as for the revisions; and its placement, floorplan and pin checks and the
+  early sign-off check in CI, beside the base's.
+- The root delay stage takes its reading of the routed clock mean from the tree check
+  itself and aims at 3.5 ns on every layout (review row R46). The router's own
+  extraction had read the mean 0.027 ns low on the base. The base's DEF did not change.
+- The R channel stage that release 3.0's analysis offered for the next grade is
+  withdrawn: it would miss the full-rate requirement at every tag count (row R47).
+- Review rows D1 to D7 for the derivative.
+
+Release 3.0 stays buildable from commit d029faf, whose README gives its runs (32 and
+33). Release 2.1 is commit e4f8e4a, release 2.0 5bcc57e, release 1.3 407a5c7, release
+1.2 8d4e21d, release 1.1 115c2fb and release 1.0 81fbbf8.
+
+## The rectangular derivative
+
+<img src="doc/images/mseq_rect_routed.png" alt="Routed derivative" width="400">
+
+The derivative's routed layout (run 35), drawn by `make rect-picture` like the picture
+above. The die is 2,400 x 3,040 um. The whole AXI4 master stands on the north edge, the
+sample input on the west edge, the sample output on the south edge's east half and the
+register port, clocks, resets and test pins on its west half. Three columns of macros
+take the staging array in the top row and the west column, and the reorder buffer's
+2 x 2 array below the top row in the middle and east columns, with its read band
+between its rows. The west column's bottom row stays free, so that the read band opens
+onto the register port, the steppers and the output registers (run 34, review row D6).
+`core_clk` and `scan_en` enter under the channel between the west and middle columns,
+which runs clear from the south edge to the north channel (row D4). The specification's
+section Rectangular derivative derives the sizes, and runs/34 shows the placement.
+
+## Power
+
+Sign-off's power on the workload at tt_025C_1v80, in mW, by class (`make
+power-breakdown`; runs 33 for the revisions, whose layouts did not change, and 34 for
+the derivative):
+
+| Class | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Derivative, 75 MHz | Derivative, 80 MHz |
+|---|---|---|---|---|---|---|
+| Flops | 14.0 | 15.0 | 14.0 | 15.0 | 14.1 | 15.0 |
+| Clock gates | 5.2 | 5.6 | 5.2 | 5.6 | 5.3 | 5.7 |
+| Clock tree buffers and inverters | 10.9 | 11.7 | 10.9 | 11.7 | 11.3 | 12.0 |
+| Hold buffers and other logic | 10.7 | 11.5 | 11.6 | 12.3 | 11.1 | 11.9 |
+| SRAMs, their Liberty (clock pins) | 22.4 | 23.9 | 22.4 | 23.9 | 22.4 | 24.0 |
+| SRAMs, the specification's 5 mW each | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 |
+| Total | 113.3 | 117.6 | 114.1 | 118.5 | 114.2 | 118.6 |
+| Limit | 119.2 | 136.0 | 120.1 | 136.7 | 119.8 | 124.4 |
+
+The derivative's limits are 5% above revision B's release 3.0 figures. Its total is
+within 0.1% of revision B's at both grades, but two classes move by more than 2%:
+
+- The clock tree takes 0.35 mW more (+3.2%, +2.6% at 80 MHz). The taller outline puts
+  the tree's root 1.6 to 1.9 mm from the clock pin against 1.4 mm in the base, and the
+  repair of the routed tree worked against a wider spread of routed delays (0.494 ns
+  before repair and 0.374 ns after, against 0.376 and 0.240 ns on the base), so it
+  carries more and larger stages. Its window
+  is 0.443 ns at ss against 0.328 ns.
+- Hold buffers and other logic take 0.5 mW less (-4.0%, -3.3% at 80 MHz). Revision B
+  carries the ECO's copy of the R channel's decomposed cone and the ECO's repairs (377
+  cells added) on top of the base's logic; the derivative has no ECO, and its repair
+  was timed against revision B's budgets from placement on.
+
+The clock gates take 2.3% more (0.1 mW), with 1,741 gate copies against 1,714.
+
+<img src="doc/images/mseq_gates.png" alt="Clock gates" width="600">
+
+The base's clock gates, drawn by `make gate-picture` from its routed layout. Every clock
 gate copy is a white square and its flops share one colour. Large white squares are the
 gates in front of SRAM clock pins. Blue-grey flops run on the ungated clock and grey dots
 are other cells. The right panel enlarges the yellow window, with a line from each copy
 to each of its flops.
 
-## Release 3.0
-
-Release 3.0 is the commit of this README. Its layouts were built at the 80 MHz grade and
-are signed off at both grades by one `make signoff` from a clean clone of commit
-1f290a0, standing in the project's folder where sign-off's lock check finds the
-locked copies (run 33). The RTL is release 2.1's.
-
-| Configuration | `make signoff` (run 33) | `signoff run --release` (run 33) |
-|---|---|---|
-| `signoff/mseq.toml`, base, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) | not run (75 MHz) |
-| `signoff/mseq_revb.toml`, revision B, 75 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | not run (75 MHz) |
-| `signoff/mseq_80.toml`, base, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (23 min) |
-| `signoff/mseq_revb_80.toml`, revision B, 80 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | SIGNOFF PASS, 31 checks (24 min) |
-
-Both final DEFs are identical to those of run 32's build (base md5
-042ce7c34f075e8f38fdec109d38c5ff, revision B b47196159d59c47c27b4e570cdf8d350; sha256 in
-run 33). `make signoff` built the layouts and views and ran the project's own checks in
-about 57 min. Its first sign-off runs then stopped when the machine's disk filled with
-the build folders of this session's earlier work ("No space left on device"), with no
-check failed on its own; after those stale folders were deleted, the same sign-off rule
-of the Makefile ran again in the same clone and build folder and took 48 min for the
-four configurations, two at a time. CI (`.ci/run`, clean clone of 1f290a0, empty HOME)
-passed in 20 min 55 s. `runs/signoff.csv` was renewed with `--record` for all four
-configurations before the run, because the new layouts moved the 75 MHz figures and the
-80 MHz configurations had none (run 33). The commits after 1f290a0 change only `doc/`,
-`runs/` and this file. Nothing stands in `signoff/pending`.
-
-Changes since release 2.1 (e4f8e4a), in runs 32 and 33:
-
-- The 80 MHz grade: a section of the specification (Speed grades), a limits file for each
-  revision that comes ahead of the specification's, two sign-off configurations that
-  judge the same layouts with the bench at 12.5 ns, and constraints at 12.5 ns with
-  every `core_clk` budget at its share of the cycle.
-- Both revisions built anew from the unchanged RTL, with synthesis, placement and repair
-  at 12.5 ns. Release 2.1's layouts missed the grade at one end, the AR address adder,
-  by 0.152 ns (run 32); synthesis at 12.5 ns mapped the design with 66 full adders
-  where it had 85, and that path now has +1.72 ns.
-- The core clock's mean insertion re-centred to 3.5 ns within 0.05 ns: the root delay
-  stage sizes the last two root buffers together (3.503 ns, was 3.576 ns).
-- The 75 MHz configurations gained goals for workload power and revision B's setup
-  margin, and runs/signoff.csv holds all four configurations' figures.
-- Views at both grades, one Liberty model a corner for both, each checked against flat
-  timing at both grades; the integration notes give each grade's budgets and views.
-- The aligner's entry indices are proved below the arrays' size (`make
-  check-align-index`, review row R42).
-- The gate-level Verilator runs and the comparison of the simulators' states run on both
-  final netlists in `make signoff` (row R43). Excerpts of sign-off's timing reports are
-  committed for each revision and grade (row R44).
-- The analysis of the next grade, below.
-
-Release 2.1 stays buildable from commit e4f8e4a, whose README gives its runs (30 and
-31). Release 2.0 is commit 5bcc57e, release 1.3 407a5c7, release 1.2 8d4e21d, release
-1.1 115c2fb and release 1.0 81fbbf8.
-
-## Power
-
-Sign-off's power on the workload at tt_025C_1v80, in mW, by class (`make
-power-breakdown`, run 33):
-
-| Class | Base 2.0, 75 MHz | Base 3.0, 75 MHz | Base 3.0, 80 MHz | Revision B 2.0, 75 MHz | Revision B 3.0, 75 MHz | Revision B 3.0, 80 MHz |
-|---|---|---|---|---|---|---|
-| Flops | 14.0 | 14.0 | 15.0 | 14.0 | 14.0 | 15.0 |
-| Clock gates | 5.5 | 5.2 | 5.6 | 5.5 | 5.2 | 5.6 |
-| Clock tree buffers and inverters | 11.3 | 10.9 | 11.7 | 11.3 | 10.9 | 11.7 |
-| Hold buffers and other logic | 10.2 | 10.7 | 11.5 | 11.1 | 11.6 | 12.3 |
-| SRAMs, their Liberty (clock pins) | 22.4 | 22.4 | 23.9 | 22.4 | 22.4 | 23.9 |
-| SRAMs, the specification's 5 mW each | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 |
-| Total | 113.5 | 113.3 | 117.6 | 114.4 | 114.1 | 118.5 |
-| Against the revision's release 2.0 at 75 MHz | | -0.2% | +3.6% | | -0.3% | +3.6% |
-
-At 75 MHz power may rise at most 5% above release 2.0's, to 119.2 mW for the base and
-120.1 mW for revision B, and at 80 MHz the limits are 136.0 and 136.7 mW. At 75 MHz neither revision rises: in
-each revision the new layout's clock gates and tree take 0.7 mW less and its other
-logic 0.5 mW more. At 80 MHz every class but the
-specification's SRAM figure grows with the clock, by 6.7%.
-
 ## Targets and results
 
-Figures are sign-off's, from the whole runs of `make signoff` in run 33, with extracted
-parasitics and 5% derates, unless a row says otherwise. The project's own checks ran in
-the same `make signoff`. Both grades judge the same layout of each revision.
+Figures are sign-off's, from the whole runs of `make signoff` in run 35, with extracted
+parasitics and 5% derates, unless a row says otherwise; the base's and revision B's
+layouts are those of run 33, byte for byte, and their figures are run 33's. The
+project's own checks ran in the same `make signoff`. Both grades judge the same layout
+of each revision and of the derivative. The derivative takes revision B's budgets.
 
-| Target | Specification | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Source |
-|---|---|---|---|---|---|---|
-| Setup at ss_100C_1v60 | met, with the grade's and revision's budgets | +1.655 ns | +1.155 ns | +0.657 ns | +0.280 ns | sign-off |
-| Revision B's setup margin at 75 MHz | +0.15 ns | | | +0.657 ns | | sign-off goal |
-| Hold at ff_n40C_1v95, both modes | met | +0.110 ns | +0.110 ns | +0.110 ns | +0.110 ns | sign-off |
-| Setup and hold in the flow's own timing, both modes, ss and ff | no negative end | +0.57 ns setup against revision B's 80 MHz budgets, which bind every path tighter | same layout | +0.366 ns setup, +0.019 ns hold, at 80 MHz | same layout | the flow's final reports |
-| AXI4 master budget, in and out | 6.0, 5.625, 7.3, 6.844 ns | met | met | met | met | sign-off (port budgets) |
-| Sample output budget | 5.3, 4.969, 6.7, 6.281 ns | met | met | met | met | sign-off (port budgets) |
-| Sample input, register port, shift | 5.3 or 4.969 ns; 16 ns; 40% | met | met | met | met | sign-off (port budgets) |
-| Slew and load limits, clock-pin slew at tt under 150 ps | met | met | met | met | met | sign-off electrical and clocks |
-| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.05 ns | 3.503 ns | same layout | 3.505 ns | same layout | `make check-clock-tree` |
-| Sink window at ss | at most 0.6 ns | 0.328 ns | same layout | 0.328 ns | same layout | `make check-clock-tree` |
-| Utilization (cells, taps, macros over the notched core) | inside the floorplan check's 42.0 to 46.5% | 45.45% | same layout | base placement | same layout | floorplan check |
-| Scan | eight chains, every flop in one | 11,536 flops in 8 chains | same | the same chains | same | floorplan check, scan shift |
-| Spare pool | 60 clusters, all free | 60 clusters, 900 cells, none in use | same | the same, in place | same | `mseq_spares.csv` of `make views` |
-| Outline (die area, width, height), pin sides and order | 8,169,600 um2, 2,960 um, 2,760 um | met | met | met, frozen tree and pins | met | sign-off goals and frozen, own pin check |
-| Static IR drop per rail, 5 mW per SRAM | 3% | 0.039% | 0.040% | 0.039% | 0.040% | sign-off, fed at the met5 pins |
-| Workload power at tt | 119.2, 136.0, 120.1, 136.7 mW at most | 113.3 mW | 117.6 mW | 114.1 mW | 118.5 mW | sign-off (estimate) |
-| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | | | 1.44% (377, 86, 124, 63) | same layout | sign-off goal |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
-| Liberty models against flat timing, every port bit, setup and hold, three corners | model never more than 10 ps better | 0 misses | 0 misses | 0 misses | 0 misses | `make check-models` |
-| Throughput, input and output | 4.0 samples per cycle each | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | bench run workload at each grade's period |
-| Full rate up to a read latency of | 24 x NUM_TAGS - 1 (647) cycles | 647 cycles | same | same RTL | same | bench run tag_limit |
-| Standard cells | about 35,000 | 30,165 after synthesis | same netlist | same netlist | same | synthesis at 12.5 ns, NUM_TAGS 27 |
-| Gcell edges over the routing reserve, every net routed again | none at the west mouth | 2 edges, 0 at the west mouth | same layout | 1 edge, at the west mouth (1 track over); listed under Open | same layout | `make congestion` |
-| Coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.3% | same bench | same bench | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same bench | same bench | sign-off |
-| Every bench run on the final netlist, four-state and Verilator | pass | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | `make signoff` |
-| Aligner indices below the arrays' size | proved | proved, 14 lines | same RTL | same RTL | same RTL | `make check-align-index` |
+| Target | Specification | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Derivative, 75 MHz | Derivative, 80 MHz | Source |
+|---|---|---|---|---|---|---|---|---|
+| Setup at ss_100C_1v60 | met, with the grade's and revision's budgets | +1.655 ns | +1.155 ns | +0.657 ns | +0.280 ns | +0.730 ns | +0.353 ns | sign-off |
+| Setup margin at 75 MHz, revision B and the derivative | +0.15 ns | | | +0.657 ns | +0.730 ns |  | | sign-off goal |
+| Hold at ff_n40C_1v95, both modes | met | +0.110 ns | +0.110 ns | +0.110 ns | +0.110 ns | +0.088 ns | +0.088 ns | sign-off |
+| Setup and hold in the flow's own timing, both modes, ss and ff | no negative end | +0.57 ns setup against revision B's 80 MHz budgets, which bind every path tighter | same layout | +0.366 ns setup, +0.019 ns hold, at 80 MHz | same layout | +0.399 ns setup, +0.108 ns hold, at 80 MHz | same layout | the flow's final reports |
+| AXI4 master budget, in and out | 6.0, 5.625, 7.3, 6.844 ns | met | met | met | met | met (7.3 ns) | met (6.844 ns) | sign-off (port budgets) |
+| Sample output budget | 5.3, 4.969, 6.7, 6.281 ns | met | met | met | met | met (6.7 ns) | met (6.281 ns) | sign-off (port budgets) |
+| Sample input, register port, shift | 5.3 or 4.969 ns; 16 ns; 40% | met | met | met | met | met | met | sign-off (port budgets) |
+| Slew and load limits, clock-pin slew at tt under 150 ps | met | met | met | met | met | met | met | sign-off electrical and clocks |
+| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.05 ns | 3.503 ns | same layout | 3.505 ns | same layout | 3.494 ns | same layout | `make check-clock-tree` |
+| Sink window at ss | at most 0.6 ns | 0.328 ns | same layout | 0.328 ns | same layout | 0.443 ns | same layout | `make check-clock-tree` |
+| Utilization (cells, taps, macros over the notched core) | inside the floorplan check's 42.0 to 46.5% | 45.45% | same layout | base placement | same layout | 45.75% placed, 45.97% final (rectangular core) | same layout | floorplan check |
+| Scan | eight chains, every flop in one | 11,536 flops in 8 chains | same | the same chains | same | 11,536 flops in 8 chains | same | floorplan check, scan shift |
+| Spare pool | 60 clusters, all free | 60 clusters, 900 cells, none in use | same | the same, in place | same | 60 clusters, 900 cells, none in use | same | `mseq_spares.csv` of `make views` |
+| Outline (die area, width, height), pin sides and order | 8,169,600 um2, 2,960 um, 2,760 um | met | met | met, frozen tree and pins | met | 7,296,000 um2, 2,400 um, 3,040 um; met, own pin check | met | sign-off goals and frozen, own pin check |
+| Static IR drop per rail, 5 mW per SRAM | 3% | 0.039% | 0.040% | 0.039% | 0.040% | 0.039% | 0.040% | sign-off, fed at the met5 pins |
+| Workload power at tt | 119.2, 136.0, 120.1, 136.7 mW at most (base, revision B) | 113.3 mW | 117.6 mW | 114.1 mW | 118.5 mW | 114.2 mW (limit 119.8) | 118.6 mW (limit 124.4) | sign-off (estimate) |
+| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | | | 1.44% (377, 86, 124, 63) | same layout |  |  | sign-off goal |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| Liberty models against flat timing, every port bit, setup and hold, three corners | model never more than 10 ps better | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | `make check-models` |
+| Throughput, input and output | 4.0 samples per cycle each | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | bench run workload at each grade's period |
+| Full rate up to a read latency of | 24 x NUM_TAGS - 1 (647) cycles | 647 cycles | same | same RTL | same | same RTL | same | bench run tag_limit |
+| Standard cells | about 35,000 | 30,165 after synthesis | same netlist | same netlist | same | same netlist | same | synthesis at 12.5 ns, NUM_TAGS 27 |
+| Gcell edges over the routing reserve, every net routed again | none at the west mouth | 2 edges, 0 at the west mouth | same layout | 1 edge, at the west mouth (1 track over); listed under Open | same layout | 36 edges, none in the north band where the AXI data buses enter, 1 at the read band's west mouth | same layout | `make congestion` |
+| Coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.3% | same bench | same bench | same bench | same bench | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same bench | same bench | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Every bench run on the final netlist, four-state and Verilator | pass | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | `make signoff` |
+| Aligner indices below the arrays' size | proved | proved, 14 lines | same RTL | same RTL | same RTL | same RTL | same RTL | `make check-align-index` |
 
 Sign-off counts utilization over the core's bounding box; the floorplan check counts the
-notched core, as the plan defines it.
+notched core, as the plan defines it, and the derivative's rectangular core.
 
 ## The next grade
 
 We timed both final layouts at 83.3 MHz (12.0 ns), with every `core_clk` budget at the
 same share of the cycle as at 75 MHz, at ss with sign-off's parasitics (`make
 grade-analysis`, run 33; the tables are in [runs/33_grade_next.md](runs/33_grade_next.md)).
-No layout was built for it.
+No layout was built for it, and the derivative was not timed at it.
 
 | | Base | Revision B |
 |---|---|---|
@@ -192,9 +219,9 @@ equiv and rtl checks and the project's own equivalence prove the netlists agains
 at (1,960, 1,960) um, and a core 10 um inside every edge. The specification's limits
 carry it as goals on die area, width and height.
 
-Release 3.0 changes no RTL. The 80 MHz grade closed by synthesis, placement and repair
-at 12.5 ns alone (run 32), and the RTL proofs and sign-off's equivalence checks hold as
-they did for release 2.1.
+Releases 3.0 and 4.0 change no RTL. The 80 MHz grade closed by synthesis, placement and
+repair at 12.5 ns alone (run 32), the derivative by its floorplan (run 34), and the RTL
+proofs and sign-off's equivalence checks hold as they did for release 2.1.
 
 ## What is closed and what is open
 
@@ -231,16 +258,26 @@ Closed:
   or a read's value is stored (`make check-align-index`, row R42).
 - Core clock tree at 3.503 ns mean insertion and a 0.328 ns window at ss, over register,
   spare flop and SRAM clock pins, with the 1,714 gate copies given apart and every
-  register clock pin under 150 ps of slew at tt (runs 32 and 33).
+  register clock pin under 150 ps of slew at tt (runs 32 and 33); the derivative's at
+  3.494 ns and 0.443 ns (run 34).
+- The root delay stage reads the routed mean as the tree check does, by running the
+  check, and aims at 3.5 ns on every layout: the stage and the check agree to 0.001 ns
+  on the base (3.503 ns) and the derivative (3.494 ns) (review row R46).
+- The rectangular derivative at both grades: its own floorplan, pins and macro
+  placement from the data flow, reviewed before placement (rows D1 to D5), closed at
+  placement and global route (rows D6 and D7, run 34), with the project's own checks
+  and SIGNOFF PASS at both grades, lock and record included, and the whole `--release`
+  runs (run 35).
 - The read band's west mouth: no gcell edge over the routing reserve there in either
   revision, routed again from scratch (review row R23).
 - A pool of 60 spare clusters in both revisions (900 cells), placed with the design,
   reset, clocked by the core tree and in the scan chains, listed with the views, all
   free.
-- Both revisions from one `make signoff` on a clean checkout beside the locked copies,
-  with the project's own checks on both, all four configurations SIGNOFF PASS with the
-  lock check, and the whole `--release` runs of the 80 MHz configurations on the same
-  layouts (run 33).
+- Every layout from one `make signoff` on a clean checkout beside the locked copies,
+  with the project's own checks on each, all six configurations SIGNOFF PASS with the
+  lock check (run 35), and the whole `--release` runs of the derivative's two
+  configurations (run 35) and of the revisions' 80 MHz ones (run 33) on the same
+  layouts.
 - Revision B as a scripted ECO on the base's routed database: pins moved in order to the
   south edge's east half, the R channel's cone decomposed on the tag release (33 bank
   timer bits at 80 MHz), setup repaired on extracted wires, clock tree unchanged and logic proved
@@ -248,12 +285,13 @@ Closed:
 - The Liberty models of both revisions agree with flat timing at every port bit and
   corner within 10 ps at both grades, used with the model constraints that the views
   ship.
-- Hand-off views of both revisions (`make views`), with a LEF abstract that leaves the
-  notch free and plain SDC for each mode and grade.
+- Hand-off views of both revisions and the derivative (`make views`), with a LEF
+  abstract that leaves the notch free and plain SDC for each mode and grade.
 - The gate-level workload in Verilator: it failed on two of the kit's cell models, not
   on the design, and passes with the project's replacements (review row R22).
 - The project's own checks: floorplan and utilization, clock tree at every corner and
-  mode, notch pins, revision B's pins, scan shift through all eight chains, four-state
+  mode, notch pins, revision B's pins, the derivative's pins, scan shift through all
+  eight chains, four-state
   reset check, equivalence of the placed and final netlists of both revisions with the
   RTL (registers paired, unused spares proved constant), every bench run at gate level
   in the four-state simulator and workload in Verilator, the hand-off constraints read
@@ -318,10 +356,22 @@ Open:
   75 MHz in release 2.1). Release 2.0 held that mouth at none, and the base still does.
   The layout as routed passes sign-off's routing, DRC and LVS checks. No layout was
   changed for it, because it showed only in run 33.
-- The root delay stage reaches the tree check's 3.5 ns through the router's own timer,
-  whose reading of the mean differs from the check's by 0.03 to 0.10 ns from one layout
-  to the next. Its target is set for this layout; the tree check fails any layout outside
-  3.45 to 3.55 ns (row R45).
+- The derivative's layout, with every net routed again from scratch (`make
+  congestion`), has 36 gcell edges over the routing reserve (43 tracks), none in the
+  north band where both AXI data buses enter: 4 in the read band, 1 at its west mouth,
+  the rest west of ROB2 and where the channel between ROB2 and ROB3 meets the read
+  band, one or two tracks each. The layout as routed passes sign-off's routing, DRC and
+  LVS checks, and the specification's target for the derivative names only the AXI
+  bands, so no further layout was built for them.
+- The four-state reset check runs on the synthesized netlist, which the derivative
+  shares with the revisions; the derivative's final netlist runs every bench run in the
+  four-state simulator and Verilator.
+- The root delay stage now reads the mean by running the tree check in an open timer on
+  a DEF of its session, which doubles the routing stage's time (about 1.2 min more). The
+  cause of the router's extraction offset on the clock nets is measured, not removed.
+- `signoff run --release` was not run on the base's and revision B's configurations in
+  this release. Their layouts are release 3.0's, byte for byte, and the 80 MHz ones
+  passed `--release` in run 33; the 75 MHz ones have not been run with it.
 - Sign-off's timing reports keep five paths of each path group, so the committed
   excerpts add the worst ten setup ends timed again from sign-off's parasitics by the
   project's script (row R44).
@@ -335,27 +385,29 @@ The test command, which CI runs:
 It runs sign-off's lock, design, bench, coverage and mutant checks, the bench at 12.5
 ns, the bench's runs through the wraps of the timeline and of the burst counts and with
 held responses, the proofs of release 1.3's RTL against the present RTL, of the gated
-hold arms and of the aligner's entry indices, synthesis through global placement, the floorplan check, equivalence of the placed
-netlist with the RTL, the scan shift and reset checks, sign-off's early check on the
-placed design, the bad design cases that the bench catches, and the bad cases of the
+hold arms and of the aligner's entry indices, synthesis and the placements of the base
+and the derivative side by side, the floorplan check of each and the derivative's pin
+check, equivalence of the base's placed netlist with the RTL, the scan shift and reset
+checks, sign-off's early check on each placed design, side by side, the bad design cases that the bench catches, and the bad cases of the
 project's own checks.
 
-`make signoff` builds both revisions from an empty build folder (`make final`, `make
-revb`), writes the hand-off views, runs the project's own checks on each final layout
-and then the whole sign-off of each revision at each grade, two configurations at a
-time. `make grade-analysis` times each final layout at the next grade and bisects for
+`make signoff` builds every layout from an empty build folder (`make final`, `make
+rect-final`, `make revb`), writes the hand-off views, runs the project's own checks on
+each final layout (`make check-revb` and `make check-rect` among them) and then the
+whole sign-off of each layout at each grade, two configurations at a time. `make grade-analysis` times each final layout at the next grade and bisects for
 its shortest period, and `make signoff-excerpts` writes the worst paths of each sign-off
-run; both read a finished `make signoff`. `make views` writes the hand-off views of both
-revisions to `build/views/base` and `build/views/revb` (GDS, LEF, a Liberty model and
+run; both read a finished `make signoff`. `make views` writes the hand-off views of
+every layout to `build/views/base`, `build/views/revb` and `build/views/rect` (GDS, LEF, a Liberty model and
 SPEF for each corner with the constraints to use it with at each grade, netlist, plain
 SDC for each mode and grade, the list of spare cells), and `make check-models` holds
 each model to flat timing at both grades.
 `make power-breakdown POWER_RUN=build/signoff/mseq` sums sign-off's power table by unit
 and class, lists the clock gates and the flops behind them, and estimates the savings of
 further gating from the enable census that `make enable-census` takes in the workload
-run; `make sim-gate-duty` counts each gate's enable there. `make congestion` routes both
-final layouts again from scratch. `make picture`, `make gate-picture` and `make
-cone-picture` draw the base, its clock gates and revision B's R-channel cone. `make
+run; `make sim-gate-duty` counts each gate's enable there. `make congestion` routes each
+final layout again from scratch. `make picture`, `make gate-picture`, `make
+rect-picture` and `make cone-picture` draw the base, its clock gates, the derivative and
+revision B's R-channel cone. `make
 sim-bench-cases` runs every bad design case, the listed miss included. `make
 equiv-rtl13-mutant` proves the SRAM chip select mutant. `make model` runs
 the protocol models, and `make help` lists the targets. The integration notes are in
@@ -392,8 +444,8 @@ the bench's random sample data, which the two simulators draw differently. On th
 models alone they part at cycle 1 on the 28 tied outputs (`make sim-gate-states-case`),
 and `make sim-gate-models-case` shows the faults in a few cells.
 
-`make signoff` runs all of them on each revision's final netlist, in both simulators,
-with the state comparison.
+`make signoff` runs all of them on each final netlist, both revisions' and the
+derivative's, in both simulators, with the state comparison.
 
 ## Tools
 
