@@ -164,7 +164,7 @@ burst_wrap).
      - High
      - Requests are numbered when made, and a slot is matched to the output by number.
        A queued request whose beats the output has passed is discarded without AR. A
-       full 32-entry queue drops the new request with REQUEST_DROP.
+       queue that holds 32 requests drops the new one with REQUEST_DROP.
      - Bench run overflow: AR stall past the lead, with recovery checked
    * - S3
      - All 128 entries are loaded and the refill is late. The stepper runs entry 127,

@@ -423,7 +423,7 @@ acknowledged. The registers live in the core domain and are cleared by a core re
      - TIMELINE
      - RO
      - 0
-     - T[31:0]
+     - T[31:0], the ticks before the cycle in which the access is made
    * - 0x0F
      - TRAJ_STATE
      - RO
@@ -449,7 +449,8 @@ RING_BASE or SESSION while capture is on makes the blocks written before it fail
 check when they are read.
 
 A write takes effect in the core before ``reg_ack`` rises for it. Every status event
-sets its bit within 8 ``core_clk`` cycles. A bit that is set and cleared in the same cycle
+sets its bit within 8 ``core_clk`` cycles. For an output beat the event is its
+presentation. A bit that is set and cleared in the same cycle
 stays set.
 
 .. list-table:: STATUS bits
@@ -480,8 +481,8 @@ stays set.
        check field
    * - 5
      - R_PROTOCOL
-     - An R beat whose RID is not outstanding, an RLAST before the 16th beat, or a 17th
-       beat without RLAST
+     - An R beat whose RID is not outstanding, an RLAST before the 16th beat, or any
+       beat after the 16th
    * - 6
      - RRESP_ERROR
      - An R beat of an outstanding tag with RRESP other than OKAY
@@ -490,7 +491,7 @@ stays set.
      - A B response with BRESP other than OKAY
    * - 8
      - REQUEST_DROP
-     - A read request made while the request queue held 32 entries
+     - A read request made while 32 requests were queued
 
 Segment table
 -------------
@@ -521,7 +522,8 @@ to SEG_WORD3 and committed whole.
      - [27:0]
      - Rate, signed, unit 2^-32 sample per beat
 
-Word 2 bit 7 and word 3 bits [31:28] are ignored. An offset above 95 is not allowed, and
+The steppers ignore word 2 bit 7 and word 3 bits [31:28]. The holding register and the
+table keep them, and a read-back returns them. An offset above 95 is not allowed, and
 the block does not check it. The rate field covers less than 1/32 sample per beat in
 either direction. The delay of the segment is D = 96 x bursts + offset + fraction, and the
 integer delay is Di = 96 x bursts + offset.
@@ -607,7 +609,8 @@ slot.
 Request n uses reorder-buffer slot n mod 32. A beat that needs two bursts uses requests n
 and n + 1.
 
-Requests enter a 32-entry queue and leave it in order. A request that finds the queue full
+Requests enter a queue and leave it in order. The queue holds 32 requests, not counting
+the one in the AR register. A request that finds the queue full
 is dropped and sets REQUEST_DROP. Its number is used up all the same. A queued request
 whose last beat the output-side stepper has passed is discarded without an AR. The AR
 sequence on the port is the request sequence less dropped and discarded requests.
@@ -645,7 +648,10 @@ The compressor packs the 12 samples of a block (24 values v, each 16 bits signed
 The check field is {lap[3:0], block_index[7:0]} XOR SESSION[11:0]. The block index is
 8b + j, so its low 8 bits are {b[4:0], j[2:0]}. The lap is b div RING_BURSTS, counted
 from 0 after a core reset. The output side compares the field of every block it uses with
-the value expected for the burst and block that it asked for and the current SESSION. A
+the value expected for the burst and block that it asked for and the SESSION in effect
+when the block is read from the reorder buffer. That read lies between the tick of the
+first beat that uses the block and that beat's presentation, and later beats that use
+the same block keep its result. A
 block from an earlier lap, from a dropped burst, from a burst never written or from the
 run before the last core reset (after firmware changed SESSION) fails the check.
 Firmware writes a new SESSION after every core reset, before it turns capture on.
@@ -681,14 +687,16 @@ burst awaits is ignored.
 
 Staging has 32 burst buffers (768 input beats). A burst is admitted when its first block
 leaves the compressor, if a buffer is free and no drop run is in progress. A buffer is
-freed when its last beat has been read out of staging into the W output stage, which
-holds at most three beats, so it is free by the WLAST handshake at the latest. A burst
+freed when its last beat has been read out of staging. At most four beats of a burst are
+past staging at once, the W register included, so the buffer is free by the cycle of its
+13th W handshake at the latest. A burst
 that is not admitted is dropped whole. It sends no AW and no W, and sets STAGING_DROP.
 Every following burst is dropped as well until each burst admitted before the first drop
 has its B response, and the write-completed count then steps over the whole run at once.
 Later reads are therefore not held, and reads of a dropped burst fail the check. Capture
-and drops only ever act on whole bursts, so the 24-beat grid is kept. The testbench must
-allow a few cycles either way for the moment of admission.
+and drops only ever act on whole bursts, so the 24-beat grid is kept. The first block of
+burst b leaves the compressor in the third cycle after the tick of beat 24b + 2, and a
+buffer freed in that cycle counts as free.
 
 Reads
 ~~~~~
@@ -709,7 +717,7 @@ request and k counts the tag's beats. A burst closes at RLAST whatever its beat 
 - An R beat whose RID is not outstanding is dropped and sets R_PROTOCOL.
 - An RLAST before the 16th beat closes the burst short and sets R_PROTOCOL. The burst is
   incomplete, and every beat that needs it leaves with ``m_axis_tvalid`` at 0.
-- A 17th beat without RLAST is dropped and sets R_PROTOCOL. If it carries RLAST, it still
+- A beat after the 16th is dropped and sets R_PROTOCOL. If it carries RLAST, it still
   closes the burst.
 - RRESP other than OKAY on a beat of an outstanding tag sets RRESP_ERROR, and every beat
   that needs the burst leaves with ``m_axis_tvalid`` at 0.
@@ -747,7 +755,9 @@ A request reaches ``ddr_arvalid`` no later than the seventh cycle after the tick
 it, when the queue and the AR register ahead of it are empty, its burst is completed, and a tag, its slot and
 its bank are free. This holds in particular for the first read after a segment boundary
 (the tick at which the issue-side stepper applies the segment). The testbench checks it
-with an assertion.
+with an assertion. When the read waits for its B response, a tag, its slot, its bank or
+the AR register, ARVALID rises no later than the third cycle after the last of these is
+met, plus the bank window and one cycle for each AW issued meanwhile.
 
 Read lead and delay limits
 --------------------------
@@ -778,7 +788,9 @@ only helps, because the timeline then advances more slowly than the clock.
 The minimum delay follows from the write path. The last beat of burst b has its tick 23
 beats after its first. The block puts WLAST on the port within 40 + BANK_BUSY cycles of
 that tick when ``ddr_awready`` and ``ddr_wready`` are high, staging holds no older burst
-and no read waits in the AR register for a tag on the burst's bank. A waiting read holds
+and no read waits in the AR register for a tag on the burst's bank. The bound grows by
+BANK_BUSY for each read to the burst's bank that goes first, and by one cycle for each
+read issued meanwhile. A waiting read holds
 its bank until an RLAST handshake names its tag, so a controller that holds back the
 last beat of a burst delays such a write by as long, and the minimum delay grows by as
 much. After λ_W the B response arrives, the AR handshake follows at most 3 cycles later
@@ -787,7 +799,8 @@ first beat that needs sample 96b. That beat is ceil((Di - 3) / 4) beats after be
 With a smaller delay the reads wait for their B responses, the beats leave with
 ``m_axis_tvalid`` at 0 and set READ_LATE, requests whose beats have passed are
 discarded, and the request queue can fill (REQUEST_DROP). Nothing else goes wrong, and
-full rate returns once the delay is back above the minimum.
+full rate returns from the beat READ_LEAD + 100 beats after the first beat whose delay is
+back above the minimum.
 
 A lead above 729 beats gains nothing, because the slots bind first, and at the minimum
 delay with the shortest read latency (16 cycles) it can fill the request queue.
@@ -960,7 +973,9 @@ follow the pins, so a reset that ends less than two edges of their clock before
        core keep running.
    * - Ports during reset
      - ``s_axis_tready``, ``m_axis_tvalid`` and every AXI valid and ready output are 0.
-       A register request is not acknowledged until the core is out of reset.
+       They are 0 from the second ``core_clk`` edge after ``core_rst_n`` falls, and
+       ``ddr_bready`` and ``ddr_rready`` rise at the third edge after it rises. A register
+       request is not acknowledged until the core is out of reset.
      - ``reg_ack`` is 0 and ``reg_req`` is not taken.
    * - After release
      - Capture and output are off. T starts from 0 at the first accepted beat.
@@ -969,8 +984,10 @@ follow the pins, so a reset that ends less than two edges of their clock before
      - An access made before the reset completes its handshake with the data read before
        the reset. Its write is then cleared by the reset. A request that meets the reset
        waits for it to end and is then made once.
-     - The request is dropped. The access is made once or not at all, and never twice or
-       in part. Firmware repeats it.
+     - The request is dropped, and the access is made once or not at all, never in part.
+       A ``reg_req`` that stays high through the reset is taken again as a new request
+       once the port is out of reset, so an access made before the reset is made a
+       second time.
 
 ``core_rst_n`` is also the reset of the AXI4 master. The DDR controller's port must be
 reset with it, since outstanding transactions are forgotten. A response that arrives
@@ -1044,7 +1061,8 @@ Requests that meet
    * - Register access and a core reset
      - Made before the reset (completes), or waits and is made after it
    * - Register access and a cfg reset
-     - Made once or not at all
+     - Made once or not at all, and once more after the reset if ``reg_req`` stays high
+       through it
    * - Status event and a write of 1 to its bit in one cycle
      - The bit stays set
    * - CTRL.CAPTURE change inside a burst
