@@ -236,8 +236,8 @@ $(POWER_CASE_DIR)/power_row_bad.pass: tests/cases/power_row_bad.sed tests/cases/
 # that the gate cell passes is proved apart, with the equivalence check.
 GATED_DIR := $(BUILD)/gated_branches
 GATED_BRANCHES := rtl/mseq_cfg_port.sv:80 rtl/mseq_compress.sv:116 rtl/mseq_regs.sv:186 rtl/mseq_regs.sv:194 \
-  rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:296 rtl/mseq_sched.sv:347 rtl/mseq_stepper.sv:78 rtl/mseq_stepper.sv:87 \
-  rtl/mseq_stepper.sv:327 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
+  rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:320 rtl/mseq_sched.sv:371 rtl/mseq_stepper.sv:83 rtl/mseq_stepper.sv:92 \
+  rtl/mseq_stepper.sv:365 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
   rtl/mseq_wstage.sv:249
 GATED_CASE := tests/cases/gated_branch_narrowed.patch
 GATED_PROOF = python3 scripts/gated_branches.py $(1) $(GATED_BRANCHES) --files design.json \

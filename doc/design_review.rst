@@ -37,7 +37,7 @@ burst_wrap).
        register writes reads a torn segment.
      - High
      - Only the issue-side stepper reads the table, and applied segments reach the output
-       side through a five-entry FIFO. A segment is committed whole from a holding
+       side through a sixteen-entry FIFO. A segment is committed whole from a holding
        register. A commit to the running or prefetched entry is refused with a sticky
        bit. Segments are applied at least 256 beats apart.
      - Bench run table: commits at every distance from the issue-side stepper and during

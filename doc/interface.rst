@@ -587,9 +587,14 @@ segment whose start is less than 256 beats after the previous application is app
 beats after it, and is late. The first application can happen at ti = READ_LEAD at the
 earliest, so the first segment should start at READ_LEAD or later.
 
-Each application goes into a five-entry FIFO with its beat. The output-side stepper applies
-a record when t equals its beat and steps at every other tick. Both steppers therefore
-give the same D(t) for every beat.
+Each application goes into a sixteen-entry FIFO with its beat. The FIFO cannot fill,
+because READ_LEAD is below 4,096 beats and applications are at least 256 beats apart. The
+output-side stepper applies a record when t equals its beat and steps at every other tick.
+Both steppers therefore give the same D(t) for every beat.
+
+A segment whose delay is RING_BURSTS bursts or more, which lies above the maximum delay, is
+applied no earlier than 24 core cycles after its prefetch, so a commit of such an entry
+close to its start can make it late.
 
 Positions and read requests
 ---------------------------
@@ -611,9 +616,15 @@ and n + 1.
 
 Requests enter a queue and leave it in order. The queue holds 32 requests, not counting
 the one in the AR register. A request that finds the queue full
-is dropped and sets REQUEST_DROP. Its number is used up all the same. A queued request
-whose last beat the output-side stepper has passed is discarded without an AR. The AR
-sequence on the port is the request sequence less dropped and discarded requests.
+is dropped and sets REQUEST_DROP. Its number is used up all the same. The AR sequence on
+the port is the request sequence less dropped and discarded requests.
+
+A request counts as passed once a later request has been made and the output-side stepper
+has gone beyond its last beat. A queued request that is passed is discarded without an AR
+no later than the fourth cycle after the tick at which it came to count as passed. Where
+the request after it was dropped, it is discarded once the output-side stepper makes its
+next request. The newest request is never discarded, because a later beat can still use
+it.
 
 Compressed block and DRAM layout
 --------------------------------
@@ -683,7 +694,7 @@ rotate over the eight banks.
 A B response completes the oldest burst that awaits one. BID is ignored. BRESP other than
 OKAY sets BRESP_ERROR, and the burst counts as completed all the same. The controller must
 return exactly one B for each write burst, after its last W beat. A B response that no
-burst awaits is ignored.
+burst awaits is ignored, whatever its BRESP.
 
 Staging has 32 burst buffers (768 input beats). A burst is admitted when its first block
 leaves the compressor, if a buffer is free and no drop run is in progress. A buffer is
@@ -735,10 +746,11 @@ the AR output register. A write is ready when a full burst is staged. A read is 
 when its request is at the head of the queue, its burst is completed (B received or
 dropped), a tag is free, its slot is free, its bank is free, the AR register is empty,
 and its request number is less than 32 above the lowest request that the output-side
-stepper still needs (or below 32 before that stepper has made a request). The last
-condition matters only when the two requests before it on its slot were dropped or
-discarded: the slot is then free, and without it the slot's record could match an older
-request of the same number modulo 64 once the lead exceeds about 32 bursts. A bank is
+stepper still needs (or below 32 before that stepper has made a request). Across beats
+without a position, that is the last request that the stepper made. The last condition
+matters only when the two requests before it on its slot were dropped or discarded. It
+keeps every slot's record within 64 requests of the output, because a slot records its
+request number modulo 64. A bank is
 busy for BANK_BUSY cycles after an AW to it is issued or an AR to it is presented
 (ARVALID rises). When both are ready, the read goes
 first, unless staging holds WRITE_PRIORITY or more full bursts. On the port, AWVALID or
@@ -782,7 +794,7 @@ only helps, because the timeline then advances more slowly than the clock.
      - Di_max = 96 x (RING_BURSTS - 1) samples
    * - Default READ_LEAD
      - 24 x NUM_TAGS + 66 beats, 714 at NUM_TAGS = 27
-   * - Largest READ_LEAD
+   * - Largest useful READ_LEAD
      - 729 beats
 
 The minimum delay follows from the write path. The last beat of burst b has its tick 23
@@ -802,7 +814,8 @@ discarded, and the request queue can fill (REQUEST_DROP). Nothing else goes wron
 full rate returns from the beat READ_LEAD + 100 beats after the first beat whose delay is
 back above the minimum.
 
-A lead above 729 beats gains nothing, because the slots bind first, and at the minimum
+Every value from 2 to 4,095 works, but a lead above 729 beats gains nothing, because the
+slots bind first, and at the minimum
 delay with the shortest read latency (16 cycles) it can fill the request queue.
 
 The maximum delay keeps every read of burst b ahead of the AW of burst b + RING_BURSTS,

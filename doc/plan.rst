@@ -54,7 +54,7 @@ Units
      -
    * - Trajectory
      - ``mseq_traj``
-     - Segment table and valid bits, commit and read-back, issue-side stepper, five-entry
+     - Segment table and valid bits, commit and read-back, issue-side stepper, sixteen-entry
        segment FIFO, output-side stepper, timeline
      - 2 x 256x32
    * - Reorder buffer

@@ -258,8 +258,11 @@ module mseq
   logic [47:0]  request_burst;
   logic [23:0]  request_ring_index;
   logic [3:0]   request_lap;
+  logic         request_gap;
+  logic [5:0]   request_gap_start;
   logic [15:0]  output_request_low;
   logic         output_request_low_valid;
+  logic [5:0]   output_applications;
   logic         desc_valid;
   logic         desc_active;
   logic [15:0]  desc_request;
@@ -291,8 +294,11 @@ module mseq
     .request_burst            (request_burst),
     .request_ring_index       (request_ring_index),
     .request_lap              (request_lap),
+    .request_gap              (request_gap),
+    .request_gap_start        (request_gap_start),
     .output_request_low       (output_request_low),
     .output_request_low_valid (output_request_low_valid),
+    .output_applications      (output_applications),
     .desc_valid               (desc_valid),
     .desc_active              (desc_active),
     .desc_request             (desc_request),
@@ -335,8 +341,11 @@ module mseq
     .request_burst            (request_burst),
     .request_ring_index       (request_ring_index),
     .request_lap              (request_lap),
+    .request_gap              (request_gap),
+    .request_gap_start        (request_gap_start),
     .output_request_low       (output_request_low),
     .output_request_low_valid (output_request_low_valid),
+    .output_applications      (output_applications),
     .tag_available            (tag_available),
     .tag_next                 (tag_next),
     .tag_closing              (tag_closing),

@@ -63,6 +63,7 @@ module mseq_align
   typedef struct packed {
     logic [3:0]  ticket;     // first block
     logic        second;     // the beat also needs the next block
+    logic        missing;    // a block was not ready at the decide
     logic [3:0]  sample;     // first sample within the first block
     logic [15:0] fraction;
   } beat_t;
@@ -70,7 +71,6 @@ module mseq_align
   typedef struct packed {
     logic [5:0] request;
     logic [2:0] block;
-    logic       ready;       // burst was closed and complete when the beat was taken
   } order_t;
 
   // BLOCKS OF THE BEAT
@@ -127,46 +127,49 @@ module mseq_align
 
   // TICKETS
   // Only the last block read can serve the next beat again, because beats move
-  // forward by three to five samples between jumps. A block whose burst was not
-  // ready is ordered again once it is, so that a burst closing during an input
-  // pause serves the beats after the pause.
+  // forward by three to five samples between jumps. A beat with a block whose
+  // burst is not ready orders nothing and leaves late, so that such blocks take
+  // no entries from the pair after a jump. The beat still carries the ticket
+  // that its first block would take, so that entries are released as for a
+  // ready beat, and the next beat that finds the burst closed orders the block
+  // under that ticket. Where the ticket is a new one, the last block can serve
+  // no later beat, because a request after its own has been made.
   logic       last_known;
   logic [8:0] last_key;
   logic [3:0] last_ticket;
-  logic       last_ready;
   logic [5:0] decided_request;
+  logic       decide_ready;
   logic       reuse_first;
   logic [3:0] first_ticket;
   logic [3:0] second_ticket;
   logic       push_first;
   logic       push_second;
 
-  assign reuse_first = last_known && last_key == {decide_request, first_block}
-                       && (last_ready || !query_first_ready);
+  assign decide_ready = query_first_ready && (query_second_ready || !needs_second);
+  assign reuse_first = last_known && last_key == {decide_request, first_block};
   assign first_ticket = reuse_first ? last_ticket : ticket_step(last_ticket);
   assign second_ticket = ticket_step(first_ticket);
-  assign push_first = decide_valid && decide_active && !reuse_first;
-  assign push_second = decide_valid && decide_active && needs_second;
+  assign push_first = decide_valid && decide_active && decide_ready && !reuse_first;
+  assign push_second = decide_valid && decide_active && decide_ready && needs_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_known <= 1'b0;
       last_key <= '0;
       last_ticket <= {1'b1, 3'(ENTRIES - 1)};
-      last_ready <= 1'b0;
       decided_request <= '0;
+    end else if (decide_valid && !decide_active) begin
+      last_known <= 1'b0;
     end else if (decide_valid) begin
-      last_known <= decide_active;
-      if (decide_active) begin
-        decided_request <= decide_request;
+      decided_request <= decide_request;
+      if (decide_ready) begin
+        last_known <= 1'b1;
         if (needs_second) begin
           last_key <= {second_request, second_block};
           last_ticket <= second_ticket;
-          last_ready <= query_second_ready;
         end else begin
           last_key <= {decide_request, first_block};
           last_ticket <= first_ticket;
-          last_ready <= reuse_first ? last_ready : query_first_ready;
         end
       end
     end
@@ -186,8 +189,8 @@ module mseq_align
   assign orders_empty = order_write == order_read;
   assign order_head = orders[order_read[2:0]];
   assign order_after = order_write[2:0] + 3'd1;
-  assign first_order = '{request: decide_request, block: first_block, ready: query_first_ready};
-  assign second_order = '{request: second_request, block: second_block, ready: query_second_ready};
+  assign first_order = '{request: decide_request, block: first_block};
+  assign second_order = '{request: second_request, block: second_block};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -237,8 +240,8 @@ module mseq_align
     );
 
     always_ff @(posedge line_clk) begin
-      line[entry] <= '{ticket: first_ticket, second: needs_second, sample: first_sample,
-                       fraction: decide_fraction};
+      line[entry] <= '{ticket: first_ticket, second: needs_second, missing: !decide_ready,
+                       sample: first_sample, fraction: decide_fraction};
       line_active[entry] <= decide_active;
     end
   end
@@ -308,20 +311,16 @@ module mseq_align
 
   // FETCH
   // Each order reads its block as two rows on consecutive cycles once its entry
-  // is free. An order whose burst was not ready takes its entry without a read.
+  // is free.
   logic [3:0] fill_ticket;
   logic       fill_room;
   logic       fetch_row;
-  logic       fetch_go;
   logic       fetch_read;
-  logic       fetch_skip;
   logic       fetch_done;
 
   assign fill_room = !(fill_ticket[3] != head_ticket_next[3] && fill_ticket[2:0] == head_ticket_next[2:0]);
-  assign fetch_go = !orders_empty && fill_room;
-  assign fetch_read = fetch_go && order_head.ready;
-  assign fetch_skip = fetch_go && !order_head.ready;
-  assign fetch_done = fetch_skip || (fetch_read && fetch_row);
+  assign fetch_read = !orders_empty && fill_room;
+  assign fetch_done = fetch_read && fetch_row;
   assign fetch_slot = order_head.request[4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -442,11 +441,6 @@ module mseq_align
         entry_ready[capture_ticket[2:0]] <= 1'b1;
         entry_match[capture_ticket[2:0]] <= capture_data[127:116] == capture_check;
       end
-      if (fetch_skip) begin
-        entry_generation[fill_ticket[2:0]] <= fill_ticket[3];
-        entry_ready[fill_ticket[2:0]] <= 1'b0;
-        entry_match[fill_ticket[2:0]] <= 1'b0;
-      end
     end
   end
 
@@ -505,8 +499,9 @@ module mseq_align
   assign second_checked = entry_match[select_second_ticket[2:0]];
 
   assign select_live = select_active && pad_enabled[PAD_STAGES-1];
-  assign select_late = !first_held || (select_beat.second && !second_held);
-  assign select_fail = (first_held && !first_checked) || (select_beat.second && second_held && !second_checked);
+  assign select_late = select_beat.missing || !first_held || (select_beat.second && !second_held);
+  assign select_fail = !select_beat.missing
+                       && ((first_held && !first_checked) || (select_beat.second && second_held && !second_checked));
   assign select_good = !select_late && !select_fail;
 
   // OUTPUT ENABLE GATE

@@ -270,6 +270,10 @@ module mseq_rob
   // that holds its request as passed. It waits a cycle where the scheduler issues
   // the request that it points at, and a read issued after the pointer went by
   // its number is marked at issue, so that its slot still frees at RLAST.
+  // The pointer trails the output-side stepper by the aligner's delay line,
+  // while the scheduler admits reads up to 32 requests beyond that stepper, so
+  // a read can issue more than 32 requests ahead of the pointer. Only the 16
+  // numbers below the pointer count as passed at issue.
   logic [5:0] release_pointer;
   logic [5:0] release_distance;
   logic       release_behind;
@@ -284,8 +288,8 @@ module mseq_rob
   assign release_step = release_behind && !(ar_issue && ar_request == release_pointer);
   assign walk_slot = release_pointer[4:0];
   assign walk_hit = release_behind && !slot_free[walk_slot] && slot_number[walk_slot] == release_pointer;
-  assign issue_distance = release_pointer - ar_request;
-  assign issue_passed = issue_distance != '0 && !issue_distance[5];
+  assign issue_distance = ar_request - release_pointer;
+  assign issue_passed = issue_distance[5:4] == 2'b11;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -346,7 +350,9 @@ module mseq_rob
 
   // SLOT QUERIES
   // A slot is ready once it holds the request, closed with all 16 beats and no
-  // error response.
+  // error response. A passed record is never ready, because its number is kept
+  // modulo 64 and would match a later request on the same slot in the cycle
+  // between its RLAST and its release.
   logic [4:0] first_slot;
   logic [4:0] second_slot;
 
@@ -355,11 +361,13 @@ module mseq_rob
   assign query_first_ready = !slot_free[first_slot]
                           && slot_number[first_slot] == query_first_request
                           && slot_closed[first_slot]
+                          && !slot_passed[first_slot]
                           && slot_filled[first_slot]
                           && !slot_error[first_slot];
   assign query_second_ready = !slot_free[second_slot]
                            && slot_number[second_slot] == query_second_request
                            && slot_closed[second_slot]
+                           && !slot_passed[second_slot]
                            && slot_filled[second_slot]
                            && !slot_error[second_slot];
   assign fetch_lap = slot_lap[fetch_slot];

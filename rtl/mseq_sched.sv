@@ -21,8 +21,11 @@ module mseq_sched
   input  logic [47:0] request_burst,
   input  logic [23:0] request_ring_index,
   input  logic [3:0]  request_lap,
+  input  logic        request_gap,
+  input  logic [5:0]  request_gap_start,
   input  logic [15:0] output_request_low,
   input  logic        output_request_low_valid,
+  input  logic [5:0]  output_applications,
   input  logic        tag_available,
   input  logic [4:0]  tag_next,
   input  logic        tag_closing,
@@ -63,6 +66,8 @@ module mseq_sched
     logic [47:0] burst;
     logic [23:0] ring_index;
     logic [3:0]  lap;
+    logic        gap;
+    logic [5:0]  gap_start;
   } request_t;
 
   request_t [QUEUE_DEPTH-1:0] queue;
@@ -96,6 +101,8 @@ module mseq_sched
   assign incoming.burst = request_burst;
   assign incoming.ring_index = request_ring_index;
   assign incoming.lap = request_lap;
+  assign incoming.gap = request_gap;
+  assign incoming.gap_start = request_gap_start;
 
   always_comb begin
     queue_oldest = queue[0];
@@ -172,11 +179,28 @@ module mseq_sched
     end
   end
 
-  // Requests that the output has already passed leave without a read.
+  // Requests that the output has already passed leave without a read. Across
+  // beats without a position the low mark stays on the output's last request.
+  // That request is passed as well once the next one, made as a gap closed,
+  // finds the segment that opened the gap applied on the output side. The
+  // check reads the entry behind the head, or the request on its way there,
+  // and is registered, so it holds for one head only.
   logic [15:0] low_distance;
+  logic [5:0]  gap_distance;
+  logic        head_passed;
 
   assign low_distance = head.number - output_request_low;
-  assign discard = head_valid && output_request_low_valid && low_distance >= 16'h8000;
+  assign gap_distance = output_applications - candidate.gap_start;
+  assign discard = head_valid && output_request_low_valid && (low_distance >= 16'h8000 || head_passed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_passed <= 1'b0;
+    end else begin
+      head_passed <= !head_load && (!queue_empty || request_take) && candidate.gap && !gap_distance[5]
+                     && candidate.number == head.number + 16'd1;
+    end
+  end
 
   // A read waits until its number lies within one round of slots ahead of the
   // output. Where the two requests before it on its slot were dropped or
@@ -351,15 +375,45 @@ module mseq_sched
   end
 
   // WRITE RESPONSE CHANNEL
+  // A B response that no burst awaits is taken and ignored. The count takes
+  // an AW a cycle after its issue, which keeps the issue choice's load low,
+  // and its B follows 16 W beats later at the earliest.
+  logic [47:0] writes_awaiting;   // AWs issued without their B response
+  logic        write_issued;
+  logic        b_awaited;
+  logic        awaiting_clk;
+
+  assign b_awaited = ddr_bvalid && ddr_bready && writes_awaiting != 48'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ddr_bready <= 1'b0;
       b_done <= 1'b0;
       bresp_error <= 1'b0;
+      write_issued <= 1'b0;
     end else begin
       ddr_bready <= 1'b1;
-      b_done <= ddr_bvalid && ddr_bready;
-      bresp_error <= ddr_bvalid && ddr_bready && ddr_bresp != AXI_RESP_OKAY;
+      write_issued <= write_issue;
+      b_done <= b_awaited;
+      bresp_error <= b_awaited && ddr_bresp != AXI_RESP_OKAY;
+    end
+  end
+
+  // AWAITING COUNT GATE
+  mseq_clock_gate u_awaiting_gate (
+    .clk         (clk),
+    .enable      (write_issued || b_awaited || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (awaiting_clk)
+  );
+
+  always_ff @(posedge awaiting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writes_awaiting <= '0;
+    end else if (write_issued && !b_awaited) begin
+      writes_awaiting <= writes_awaiting + 48'd1;
+    end else if (b_awaited && !write_issued) begin
+      writes_awaiting <= writes_awaiting - 48'd1;
     end
   end
 

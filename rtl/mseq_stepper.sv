@@ -16,12 +16,17 @@ module mseq_stepper (
   input  logic [6:0]  segment_offset,
   input  logic [23:0] segment_bursts,
   input  logic [27:0] segment_rate,
+  input  logic [23:0] segment_ring,    // bursts mod RING_BURSTS
+  input  logic [3:0]  segment_laps,    // bursts div RING_BURSTS, low bits
   output logic        running,
+  output logic [5:0]  applications,
   output logic        request_valid,
   output logic [15:0] request_number,
   output logic [47:0] request_burst,
   output logic [23:0] request_ring_index,
   output logic [3:0]  request_lap,
+  output logic        request_gap,         // made as a gap closed
+  output logic [5:0]  request_gap_start,   // applications up to the gap's opening
   output logic        desc_valid,
   output logic        desc_active,
   output logic [15:0] desc_request,
@@ -95,6 +100,8 @@ module mseq_stepper (
   logic [31:0] delay_fraction;
   logic [6:0]  delay_offset;
   logic [23:0] delay_bursts;
+  logic [23:0] delay_ring;
+  logic [3:0]  delay_laps;
   logic [27:0] delay_rate;
   logic [32:0] fraction_sum;
   logic        sample_up;
@@ -115,8 +122,10 @@ module mseq_stepper (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      applications <= '0;
     end else if (tick && apply) begin
       running <= 1'b1;
+      applications <= applications + 6'd1;
     end
   end
 
@@ -147,14 +156,28 @@ module mseq_stepper (
     delay_rate <= segment_rate;
   end
 
+  // The delay is also kept as a ring index and laps, so that the position's
+  // ring index needs one correction at most. A step down from 0 bursts takes
+  // the ring index of burst -1, not of 2^24 - 1.
   always_ff @(posedge step_clk) begin
     if (segment_load) begin
       delay_offset <= segment_offset;
       delay_bursts <= segment_bursts;
+      delay_ring <= segment_ring;
+      delay_laps <= segment_laps;
     end else if (sample_up) begin
       if (delay_offset == 7'd95) begin
         delay_offset <= '0;
         delay_bursts <= delay_bursts + 24'd1;
+        if (&delay_bursts) begin
+          delay_ring <= '0;
+          delay_laps <= '0;
+        end else if (delay_ring + 24'd1 == ring_bursts) begin
+          delay_ring <= '0;
+          delay_laps <= delay_laps + 4'd1;
+        end else begin
+          delay_ring <= delay_ring + 24'd1;
+        end
       end else begin
         delay_offset <= delay_offset + 7'd1;
       end
@@ -162,6 +185,12 @@ module mseq_stepper (
       if (delay_offset == 7'd0) begin
         delay_offset <= 7'd95;
         delay_bursts <= delay_bursts - 24'd1;
+        if (delay_ring == 24'd0) begin
+          delay_ring <= ring_bursts - 24'd1;
+          delay_laps <= delay_laps - 4'd1;
+        end else begin
+          delay_ring <= delay_ring - 24'd1;
+        end
       end else begin
         delay_offset <= delay_offset - 7'd1;
       end
@@ -171,6 +200,7 @@ module mseq_stepper (
   // STAGE 1: BEAT OF THE DELAY JUST STEPPED
   logic        stage1_valid;
   logic        stage1_running;
+  logic        stage1_applied;
   logic [47:0] stage1_burst;
   logic [4:0]  stage1_phase;
   logic [23:0] stage1_ring;
@@ -180,9 +210,11 @@ module mseq_stepper (
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_running <= 1'b0;
+      stage1_applied <= 1'b0;
     end else begin
       stage1_valid <= tick;
       stage1_running <= running || apply;
+      stage1_applied <= tick && apply;
     end
   end
 
@@ -202,6 +234,7 @@ module mseq_stepper (
 
   logic        stage2_valid;
   logic        stage2_running;
+  logic        stage2_applied;
   logic [47:0] stage2_burst;
   logic        stage2_negative;
   logic [6:0]  stage2_offset;
@@ -214,15 +247,17 @@ module mseq_stepper (
   assign offset_borrow = delay_offset > beat_quad;
   assign offset_difference = beat_quad - delay_offset;
   assign burst_difference = {1'b0, stage1_burst} - {25'd0, delay_bursts} - {48'd0, offset_borrow};
-  assign ring_difference = {1'b0, stage1_ring} - {1'b0, delay_bursts} - {24'd0, offset_borrow};
+  assign ring_difference = {1'b0, stage1_ring} - {1'b0, delay_ring} - {24'd0, offset_borrow};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage2_running <= 1'b0;
+      stage2_applied <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
       stage2_running <= stage1_running;
+      stage2_applied <= stage1_applied;
     end
   end
 
@@ -232,13 +267,14 @@ module mseq_stepper (
     stage2_offset <= offset_borrow ? offset_difference + 7'd96 : offset_difference;
     stage2_ring <= ring_difference[23:0];
     stage2_wrap <= ring_difference[24];
-    stage2_lap <= stage1_lap;
+    stage2_lap <= stage1_lap - delay_laps;
     stage2_fraction <= delay_fraction[31:16];
   end
 
   // STAGE 3: RING INDEX AND SPAN
   logic        stage3_valid;
   logic        stage3_running;
+  logic        stage3_applied;
   logic [47:0] stage3_burst;
   logic        stage3_negative;
   logic        stage3_minus_one;  // burst -1, so the span reaches burst 0
@@ -253,9 +289,11 @@ module mseq_stepper (
     if (!rst_n) begin
       stage3_valid <= 1'b0;
       stage3_running <= 1'b0;
+      stage3_applied <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid;
       stage3_running <= stage2_running;
+      stage3_applied <= stage2_applied;
     end
   end
 
@@ -340,6 +378,46 @@ module mseq_stepper (
     end
   end
 
+  // GAP BEFORE A REQUEST
+  // A gap opens at an application whose beat uses no burst while the beat
+  // before it did, and the next beat that uses a burst closes it. A request
+  // made as it closes is marked with the application that opened it, because
+  // the output passes the request before it once it has applied that
+  // segment. The application kept is never more than 16 behind the count,
+  // so that the scheduler can compare it modulo 64 however long the gap.
+  logic       beat_used;
+  logic       used_last;
+  logic       gap_open;
+  logic [5:0] gap_application;
+  logic [5:0] gap_age;
+
+  assign beat_used = beat_active || (stage3_minus_one && stage3_span);
+  assign gap_age = applications - gap_application;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used_last <= 1'b0;
+      gap_open <= 1'b0;
+    end else if (stage3_valid && stage3_running) begin
+      used_last <= beat_used;
+      if (beat_used) begin
+        gap_open <= 1'b0;
+      end else if (used_last && stage3_applied) begin
+        gap_open <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid && stage3_running && stage3_applied && !beat_used) begin
+      if (used_last) begin
+        gap_application <= applications;
+      end else if (gap_age == 6'd17) begin
+        gap_application <= gap_application + 6'd1;
+      end
+    end
+  end
+
   // REQUEST OUTPUT
   // A beat with two new bursts sends the second one a cycle later. The beats
   // that follow such a beat need no new burst, so one pending entry is enough.
@@ -373,17 +451,21 @@ module mseq_stepper (
       request_burst <= stage3_burst;
       request_ring_index <= stage3_ring;
       request_lap <= stage3_lap;
+      request_gap <= gap_open;
     end else if (request_second) begin
       request_number <= request_count;
       request_burst <= next_burst;
       request_ring_index <= next_ring;
       request_lap <= next_lap;
+      request_gap <= gap_open;
     end else begin
       request_number <= count_minus;
       request_burst <= last_burst;
       request_ring_index <= pending_ring;
       request_lap <= pending_lap;
+      request_gap <= 1'b0;
     end
+    request_gap_start <= gap_application;
   end
 
   // DESCRIPTOR
@@ -405,6 +487,7 @@ module mseq_stepper (
   end
 
   // Requests below the low mark are no longer needed by this stepper's beats.
+  // Before the first request the mark is the next number, 0 after a reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_low_valid <= 1'b0;
@@ -417,7 +500,7 @@ module mseq_stepper (
     if (stage3_valid) begin
       if (beat_active) begin
         request_low <= beat_number;
-      end else if (request_second) begin
+      end else if (request_second || !last_valid) begin
         request_low <= request_count;
       end else begin
         request_low <= count_minus;

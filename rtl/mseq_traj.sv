@@ -23,6 +23,9 @@ module mseq_traj (
   output logic [47:0]   request_burst,
   output logic [23:0]   request_ring_index,
   output logic [3:0]    request_lap,
+  output logic          request_gap,
+  output logic [5:0]    request_gap_start,
+  output logic [5:0]    output_applications,
   output logic [15:0]   output_request_low,
   output logic          output_request_low_valid,
   output logic          desc_valid,
@@ -33,7 +36,9 @@ module mseq_traj (
   output logic [15:0]   desc_fraction
 );
 
-  localparam int FIFO_DEPTH = 5;
+  // Applications are at least 256 beats apart and READ_LEAD is at most
+  // 4,095, so no more than 16 lie between the issue beat and the output beat.
+  localparam int FIFO_DEPTH = 16;
 
   // TIMELINE
   logic tick_last;   // the beat counters moved at the last edge
@@ -303,6 +308,68 @@ module mseq_traj (
     prefetch_rate <= port1_capture[59:32];
   end
 
+  // DELAY IN RING BURSTS
+  // The issue stepper takes the delay's bursts modulo RING_BURSTS as well.
+  // A delay within the ring is its own index. A larger one, which only a delay
+  // above the maximum has, is divided one bit per cycle after the prefetch,
+  // and the application waits for the result. The division starts again if
+  // RING_BURSTS is written while it waits for the first tick.
+  logic [23:0] prefetch_ring;
+  logic [3:0]  prefetch_laps;
+  logic        bursts_in_ring;
+  logic [23:0] divide_remainder;
+  logic [3:0]  divide_quotient;
+  logic [23:0] divide_divisor;
+  logic [4:0]  divide_step;      // dividend bits still to take
+  logic        divide_start;
+  logic        divide_clk;
+  logic [31:0] divide_bits;
+  logic [24:0] divide_shifted;
+  logic [25:0] divide_trial;
+  logic        ring_ready;
+
+  assign divide_start = fetch_step == 3'd4 || divide_divisor != ring_bursts;
+  assign divide_bits = {8'd0, prefetch_bursts};
+  assign divide_shifted = {divide_remainder, divide_bits[divide_step - 5'd1]};
+  assign divide_trial = {1'b0, divide_shifted} - {2'b00, divide_divisor};
+  assign prefetch_ring = bursts_in_ring ? prefetch_bursts : divide_remainder;
+  assign prefetch_laps = bursts_in_ring ? 4'd0 : divide_quotient;
+  assign ring_ready = bursts_in_ring || divide_step == 5'd0;
+
+  always_ff @(posedge clk) begin
+    bursts_in_ring <= prefetch_bursts < ring_bursts;
+  end
+
+  mseq_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_start || divide_step != 5'd0 || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_step <= '0;
+      divide_divisor <= '0;
+      divide_remainder <= '0;
+      divide_quotient <= '0;
+    end else if (divide_start) begin
+      divide_step <= 5'd24;
+      divide_divisor <= ring_bursts;
+      divide_remainder <= '0;
+      divide_quotient <= '0;
+    end else if (divide_step != 5'd0) begin
+      divide_step <= divide_step - 5'd1;
+      if (divide_trial[25]) begin
+        divide_remainder <= divide_shifted[23:0];
+        divide_quotient <= {divide_quotient[2:0], 1'b0};
+      end else begin
+        divide_remainder <= divide_trial[23:0];
+        divide_quotient <= {divide_quotient[2:0], 1'b1};
+      end
+    end
+  end
+
   // ISSUE BEAT
   logic [31:0] issue_beat;   // ti = T + READ_LEAD
   logic [31:0] start_distance;
@@ -314,7 +381,6 @@ module mseq_traj (
   logic        start_reached;
   logic        start_on_time;
   logic [8:0]  apply_gap;    // beats since the last application, held at 256
-  logic        fifo_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,7 +413,7 @@ module mseq_traj (
 
   assign start_reached = tick_last ? start_next_q || (start_after_q && !start_half_q) : start_after_q;
   assign start_on_time = tick_last ? start_next_q : start_equal_q;
-  assign issue_apply = tick && prefetch_ready && ready_q && start_reached && apply_gap[8] && !fifo_full;
+  assign issue_apply = tick && prefetch_ready && ready_q && start_reached && apply_gap[8] && ring_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,7 +431,7 @@ module mseq_traj (
 
   // SEGMENT FIFO
   typedef struct packed {
-    logic [15:0] beat;
+    logic [11:0] beat;
     logic [31:0] fraction;
     logic [6:0]  offset;
     logic [23:0] bursts;
@@ -374,21 +440,12 @@ module mseq_traj (
 
   record_t [FIFO_DEPTH-1:0] fifo;
   record_t     fifo_head;
-  logic [2:0]  fifo_write;
-  logic [2:0]  fifo_read;
-  logic [2:0]  fifo_count;
+  logic [3:0]  fifo_write;
+  logic [3:0]  fifo_read;
+  logic [4:0]  fifo_count;
   logic        output_apply;
 
-  assign fifo_full = fifo_count == 3'(FIFO_DEPTH);
-
-  always_comb begin
-    fifo_head = fifo[0];
-    for (int entry = 1; entry < FIFO_DEPTH; entry++) begin
-      if (fifo_read == 3'(entry)) begin
-        fifo_head = fifo[entry];
-      end
-    end
-  end
+  assign fifo_head = fifo[fifo_read];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,15 +454,15 @@ module mseq_traj (
       fifo_count <= '0;
     end else begin
       if (issue_apply) begin
-        fifo_write <= fifo_write == 3'(FIFO_DEPTH - 1) ? 3'd0 : fifo_write + 3'd1;
+        fifo_write <= fifo_write + 4'd1;
       end
       if (output_apply) begin
-        fifo_read <= fifo_read == 3'(FIFO_DEPTH - 1) ? 3'd0 : fifo_read + 3'd1;
+        fifo_read <= fifo_read + 4'd1;
       end
       if (issue_apply && !output_apply) begin
-        fifo_count <= fifo_count + 3'd1;
+        fifo_count <= fifo_count + 5'd1;
       end else if (output_apply && !issue_apply) begin
-        fifo_count <= fifo_count - 3'd1;
+        fifo_count <= fifo_count - 5'd1;
       end
     end
   end
@@ -415,14 +472,14 @@ module mseq_traj (
 
     mseq_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (issue_apply && fifo_write == 3'(entry)),
+      .enable      (issue_apply && fifo_write == 4'(entry)),
       .scan_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       fifo[entry] <= '{
-        beat: issue_beat[15:0],
+        beat: issue_beat[11:0],
         fraction: prefetch_fraction,
         offset: prefetch_offset,
         bursts: prefetch_bursts,
@@ -432,19 +489,20 @@ module mseq_traj (
   end
 
   // OUTPUT BEAT
-  // The record's beat is kept to 16 bits. It is never more than READ_LEAD
-  // beats ahead of the timeline, so the low bits decide the match. The match
-  // flags are registered, which needs the record in the FIFO two ticks ahead of
-  // its beat, so READ_LEAD must be 2 or more.
-  logic [15:0] record_distance;
+  // The record's beat is kept to 12 bits. It is less than READ_LEAD beats
+  // ahead of the timeline, so the low bits decide the match. The match flags
+  // are registered, which needs the record in the FIFO two ticks ahead of its
+  // beat, so READ_LEAD must be 2 or more. They compare for equality, so that
+  // the head's select is followed by no adder.
+  logic [11:0] timeline_next;
   logic        record_valid_q;
   logic        record_now_q;
   logic        record_next_q;
   logic        record_match;
   logic        fifo_empty;
 
-  assign fifo_empty = fifo_count == 3'd0;
-  assign record_distance = fifo_head.beat - timeline[15:0];
+  assign fifo_empty = fifo_count == 5'd0;
+  assign timeline_next = timeline[11:0] + 12'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -455,8 +513,8 @@ module mseq_traj (
   end
 
   always_ff @(posedge clk) begin
-    record_now_q <= record_distance == 16'd0;
-    record_next_q <= record_distance == 16'd1;
+    record_now_q <= fifo_head.beat == timeline[11:0];
+    record_next_q <= fifo_head.beat == timeline_next;
   end
 
   assign record_match = tick_last ? record_next_q : record_now_q;
@@ -473,6 +531,7 @@ module mseq_traj (
   logic [15:0] unused_issue_fraction;
   logic [15:0] unused_issue_low;
   logic        unused_issue_low_valid;
+  logic [5:0]  unused_issue_applications;
 
   mseq_stepper u_issue (
     .clk                (clk),
@@ -491,12 +550,17 @@ module mseq_traj (
     .segment_offset     (prefetch_offset),
     .segment_bursts     (prefetch_bursts),
     .segment_rate       (prefetch_rate),
+    .segment_ring       (prefetch_ring),
+    .segment_laps       (prefetch_laps),
     .running            (issue_running),
+    .applications       (unused_issue_applications),
     .request_valid      (request_valid),
     .request_number     (request_number),
     .request_burst      (request_burst),
     .request_ring_index (request_ring_index),
     .request_lap        (request_lap),
+    .request_gap        (request_gap),
+    .request_gap_start  (request_gap_start),
     .desc_valid         (unused_issue_valid),
     .desc_active        (unused_issue_active),
     .desc_request       (unused_issue_request),
@@ -516,6 +580,8 @@ module mseq_traj (
   logic [47:0] unused_output_burst;
   logic [23:0] unused_output_ring_index;
   logic [3:0]  unused_output_lap;
+  logic        unused_output_gap;
+  logic [5:0]  unused_output_gap_start;
 
   mseq_stepper u_output (
     .clk                (clk),
@@ -534,12 +600,17 @@ module mseq_traj (
     .segment_offset     (fifo_head.offset),
     .segment_bursts     (fifo_head.bursts),
     .segment_rate       (fifo_head.rate),
+    .segment_ring       (24'd0),
+    .segment_laps       (4'd0),
     .running            (unused_output_running),
+    .applications       (output_applications),
     .request_valid      (unused_output_valid),
     .request_number     (unused_output_number),
     .request_burst      (unused_output_burst),
     .request_ring_index (unused_output_ring_index),
     .request_lap        (unused_output_lap),
+    .request_gap        (unused_output_gap),
+    .request_gap_start  (unused_output_gap_start),
     .desc_valid         (desc_valid),
     .desc_active        (desc_active),
     .desc_request       (desc_request),
