@@ -23,11 +23,17 @@ write_def $report_dir/antenna_check.def
 set pins [violated_pins $report_dir/antenna_check.def]
 utl::info FLW 970 "sign-off's antenna reading: [llength $pins] violated pins"
 
-if {[llength $pins]} {
+# A pin whose net already has a diode can still read as violated once the
+# net is routed again, because the router may join the diode to the pin's
+# met4 piece from the other side. Such a pin gets one more diode and its net
+# is routed again, up to three rounds.
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set added {}
+set round 0
+while {[llength $pins] && $round < 3} {
+  incr round
   global_route -start_incremental
-  set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-  set added {}
-  set number 0
+  set placed {}
   foreach pin $pins {
     set split [string last / $pin]
     set inst [$block findInst [string map {\\ {}} [string range $pin 0 $split-1]]]
@@ -35,22 +41,22 @@ if {[llength $pins]} {
     set iterm [$inst findITerm [string range $pin $split+1 end]]
     set net [$iterm getNet]
     set box [$iterm getBBox]
-    set cell [odb::dbInst_create $block $diode antenna_fix_$number]
+    set cell [odb::dbInst_create $block $diode antenna_fix_[llength $added]]
     $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $cell setPlacementStatus PLACED
     odb::dbITerm_connect [$cell findITerm DIODE] $net
     lappend added $cell
-    incr number
+    lappend placed $cell
   }
 
-  # Only the diodes move, onto the nearest free sites outside the macros.
+  # Only the new diodes move, onto the nearest free sites outside the macros.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $placed} { $inst setPlacementStatus LOCKED; lappend locked $inst }
   }
   detailed_placement -max_displacement {100 40}
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach cell $added {
+  foreach cell $placed {
     set wire [[[$cell findITerm DIODE] getNet] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -58,7 +64,8 @@ if {[llength $pins]} {
   detailed_route {*}$::root_route_args
 
   write_def $report_dir/antenna_check.def
-  set left [violated_pins $report_dir/antenna_check.def]
-  if {[llength $left]} { utl::error FLW 971 "sign-off's antenna reading still fails at [join $left {, }]" }
-  utl::info FLW 972 "[llength $added] antenna diodes added beside violated pins"
+  set pins [violated_pins $report_dir/antenna_check.def]
+  utl::info FLW 973 "round $round: [llength $pins] pins still violated"
 }
+if {[llength $pins]} { utl::error FLW 971 "sign-off's antenna reading still fails at [join $pins {, }]" }
+if {[llength $added]} { utl::info FLW 972 "[llength $added] antenna diodes added beside violated pins" }
