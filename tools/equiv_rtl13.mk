@@ -17,6 +17,11 @@ RTL13_SOURCE := $(RTL13_DIR)/source
 RTL13_MODEL := scripts/equiv_sram_model.sv
 
 RTL13_UNITS := top cfg_port regs compress wstage traj stepper sched rob align sram512 sram256
+
+# Units whose function the mends after release 2.1 changed. Release 1.3's
+# unit is no longer their golden side, so they run the present reference's
+# job alone.
+RTL13_MENDED := top traj stepper sched rob align
 RTL13_CASES := gate_enable_narrowed sram_port_enable_swapped
 RTL13_MUTANT := mutant_csb1_selected
 
@@ -165,7 +170,8 @@ $(foreach case,$(RTL13_CASES),$(eval $(call RTL13_UNIT,$(RTL13_DIR)/$(case),$(RT
 $(eval $(call RTL13_UNIT,$(RTL13_DIR)/$(RTL13_MUTANT),$(RTL13_UNIT_$(RTL13_MUTANT)),$(RTL13_SOURCE)/present,$(RTL13_SOURCE)/$(RTL13_MUTANT)))
 
 # TARGETS
-equiv-rtl13: equiv-gate-cell $(foreach unit,$(RTL13_UNITS),$(RTL13_DIR)/proof/$(unit)/old.pass $(RTL13_DIR)/proof/$(unit)/new.pass)
+equiv-rtl13: equiv-gate-cell $(foreach unit,$(filter-out $(RTL13_MENDED),$(RTL13_UNITS)),$(RTL13_DIR)/proof/$(unit)/old.pass) \
+  $(foreach unit,$(RTL13_UNITS),$(RTL13_DIR)/proof/$(unit)/new.pass)
 
 equiv-rtl13-mutant: $(RTL13_DIR)/$(RTL13_MUTANT)/old.pass $(RTL13_DIR)/$(RTL13_MUTANT)/new.pass
 
