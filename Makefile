@@ -236,8 +236,8 @@ $(POWER_CASE_DIR)/power_row_bad.pass: tests/cases/power_row_bad.sed tests/cases/
 # that the gate cell passes is proved apart, with the equivalence check.
 GATED_DIR := $(BUILD)/gated_branches
 GATED_BRANCHES := rtl/mseq_cfg_port.sv:80 rtl/mseq_compress.sv:116 rtl/mseq_regs.sv:186 rtl/mseq_regs.sv:194 \
-  rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:320 rtl/mseq_sched.sv:371 rtl/mseq_stepper.sv:83 rtl/mseq_stepper.sv:92 \
-  rtl/mseq_stepper.sv:365 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
+  rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:317 rtl/mseq_sched.sv:368 rtl/mseq_stepper.sv:85 rtl/mseq_stepper.sv:94 \
+  rtl/mseq_stepper.sv:364 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
   rtl/mseq_wstage.sv:249
 GATED_CASE := tests/cases/gated_branch_narrowed.patch
 GATED_PROOF = python3 scripts/gated_branches.py $(1) $(GATED_BRANCHES) --files design.json \
@@ -283,7 +283,7 @@ $(GATED_DIR)/case/pass: $(GATED_CASE) $(GATED_CASE:.patch=.expected) $(RTL_FILES
 ALIGN_INDEX_DIR := $(BUILD)/align_index
 ALIGN_INDEX_GUARD := select_active || select_valid
 ALIGN_INDEX_FREE := $(addprefix u_align.,tick desc_active desc_request desc_span desc_offset desc_fraction \
-  query_first_ready query_second_ready fetch_lap fetch_burst read_data session ctrl_output)
+  query_first_ready query_second_ready desc_lap desc_burst desc_wrap read_data session ctrl_output)
 ALIGN_INDEX_CASE := tests/cases/align_ticket_wraps_late.patch
 ALIGN_INDEX_PROOF = python3 -B scripts/align_index.py $(1) --unit rtl/mseq_align.sv --snippet scripts/align_index.sv \
   --read-guard '$(ALIGN_INDEX_GUARD)' --free $(ALIGN_INDEX_FREE) --files design.json \

@@ -65,7 +65,7 @@ while {[llength $pins] && $round < 3} {
 
   write_def $report_dir/antenna_check.def
   set pins [violated_pins $report_dir/antenna_check.def]
-  utl::info FLW 973 "round $round: [llength $pins] pins still violated"
+  utl::info FLW 974 "round $round: [llength $pins] pins still violated"
 }
 if {[llength $pins]} { utl::error FLW 971 "sign-off's antenna reading still fails at [join $pins {, }]" }
 if {[llength $added]} { utl::info FLW 972 "[llength $added] antenna diodes added beside violated pins" }

@@ -257,7 +257,6 @@ module mseq
   logic [15:0]  request_number;
   logic [47:0]  request_burst;
   logic [23:0]  request_ring_index;
-  logic [3:0]   request_lap;
   logic         request_gap;
   logic [5:0]   request_gap_start;
   logic [15:0]  output_request_low;
@@ -269,6 +268,9 @@ module mseq
   logic         desc_span;
   logic [6:0]   desc_offset;
   logic [15:0]  desc_fraction;
+  logic [3:0]   desc_lap;
+  logic [4:0]   desc_burst;
+  logic         desc_wrap;
 
   mseq_traj u_traj (
     .clk                      (core_clk),
@@ -293,7 +295,6 @@ module mseq
     .request_number           (request_number),
     .request_burst            (request_burst),
     .request_ring_index       (request_ring_index),
-    .request_lap              (request_lap),
     .request_gap              (request_gap),
     .request_gap_start        (request_gap_start),
     .output_request_low       (output_request_low),
@@ -304,7 +305,10 @@ module mseq
     .desc_request             (desc_request),
     .desc_span                (desc_span),
     .desc_offset              (desc_offset),
-    .desc_fraction            (desc_fraction)
+    .desc_fraction            (desc_fraction),
+    .desc_lap                 (desc_lap),
+    .desc_burst               (desc_burst),
+    .desc_wrap                (desc_wrap)
   );
 
   // SCHEDULER
@@ -318,8 +322,6 @@ module mseq
   logic [4:0]   ar_tag;
   logic [4:0]   take_slot;
   logic [5:0]   ar_request;
-  logic [3:0]   ar_lap;
-  logic [4:0]   ar_burst;
 
   mseq_sched u_sched (
     .clk                      (core_clk),
@@ -340,7 +342,6 @@ module mseq
     .request_number           (request_number),
     .request_burst            (request_burst),
     .request_ring_index       (request_ring_index),
-    .request_lap              (request_lap),
     .request_gap              (request_gap),
     .request_gap_start        (request_gap_start),
     .output_request_low       (output_request_low),
@@ -357,8 +358,6 @@ module mseq
     .ar_tag                   (ar_tag),
     .take_slot                (take_slot),
     .ar_request               (ar_request),
-    .ar_lap                   (ar_lap),
-    .ar_burst                 (ar_burst),
     .ddr_awid                 (ddr_awid),
     .ddr_awaddr               (ddr_awaddr),
     .ddr_awlen                (ddr_awlen),
@@ -383,9 +382,6 @@ module mseq
   logic [5:0]   query_second_request;
   logic         query_first_ready;
   logic         query_second_ready;
-  logic [4:0]   fetch_slot;
-  logic [3:0]   fetch_lap;
-  logic [4:0]   fetch_burst;
   logic [5:0]   release_request;
   logic         read_enable;
   logic [8:0]   read_address;
@@ -410,8 +406,6 @@ module mseq
     .ar_presented         (ddr_arvalid),
     .ar_presented_tag     (ddr_arid),
     .ar_request           (ar_request),
-    .ar_lap               (ar_lap),
-    .ar_burst             (ar_burst),
     .tag_available        (tag_available),
     .tag_next             (tag_next),
     .tag_closing          (tag_closing),
@@ -421,9 +415,6 @@ module mseq
     .query_second_request (query_second_request),
     .query_first_ready    (query_first_ready),
     .query_second_ready   (query_second_ready),
-    .fetch_slot           (fetch_slot),
-    .fetch_lap            (fetch_lap),
-    .fetch_burst          (fetch_burst),
     .release_request      (release_request),
     .read_enable          (read_enable),
     .read_address         (read_address),
@@ -446,13 +437,13 @@ module mseq
     .desc_span            (desc_span),
     .desc_offset          (desc_offset),
     .desc_fraction        (desc_fraction),
+    .desc_lap             (desc_lap),
+    .desc_burst           (desc_burst),
+    .desc_wrap            (desc_wrap),
     .query_first_request  (query_first_request),
     .query_second_request (query_second_request),
     .query_first_ready    (query_first_ready),
     .query_second_ready   (query_second_ready),
-    .fetch_slot           (fetch_slot),
-    .fetch_lap            (fetch_lap),
-    .fetch_burst          (fetch_burst),
     .release_request      (release_request),
     .read_enable          (read_enable),
     .read_address         (read_address),

@@ -18,15 +18,15 @@ module mseq_align
   input  logic         desc_span,
   input  logic [6:0]   desc_offset,
   input  logic [15:0]  desc_fraction,
+  input  logic [3:0]   desc_lap,
+  input  logic [4:0]   desc_burst,
+  input  logic         desc_wrap,
 
   // REORDER BUFFER
   output logic [5:0]   query_first_request,
   output logic [5:0]   query_second_request,
   input  logic         query_first_ready,
   input  logic         query_second_ready,
-  output logic [4:0]   fetch_slot,
-  input  logic [3:0]   fetch_lap,
-  input  logic [4:0]   fetch_burst,
   output logic [5:0]   release_request,
   output logic         read_enable,
   output logic [8:0]   read_address,
@@ -70,6 +70,8 @@ module mseq_align
 
   typedef struct packed {
     logic [5:0] request;
+    logic [3:0] lap;
+    logic [4:0] burst;       // low bits
     logic [2:0] block;
   } order_t;
 
@@ -95,6 +97,9 @@ module mseq_align
   logic [3:0]  first_sample;
   logic        needs_second;
   logic [15:0] decide_fraction;
+  logic [3:0]  decide_lap;
+  logic [4:0]  decide_burst;
+  logic        decide_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -112,14 +117,21 @@ module mseq_align
       first_sample <= offset_sample;
       needs_second <= offset_sample > 4'(BLOCK_SAMPLES - 4);
       decide_fraction <= desc_fraction;
+      decide_lap <= desc_lap;
+      decide_burst <= desc_burst;
+      decide_wrap <= desc_wrap;
     end
   end
 
   // SECOND BLOCK
   logic [5:0] second_request;
+  logic [3:0] second_lap;
+  logic [4:0] second_burst;
   logic [2:0] second_block;
 
   assign second_request = decide_request + 6'(decide_span);
+  assign second_lap = decide_lap + 4'(decide_span && decide_wrap);
+  assign second_burst = decide_burst + 5'(decide_span);
   assign second_block = decide_span ? 3'd0 : first_block + 3'd1;
 
   assign query_first_request = decide_request;
@@ -189,8 +201,8 @@ module mseq_align
   assign orders_empty = order_write == order_read;
   assign order_head = orders[order_read[2:0]];
   assign order_after = order_write[2:0] + 3'd1;
-  assign first_order = '{request: decide_request, block: first_block};
-  assign second_order = '{request: second_request, block: second_block};
+  assign first_order = '{request: decide_request, lap: decide_lap, burst: decide_burst, block: first_block};
+  assign second_order = '{request: second_request, lap: second_lap, burst: second_burst, block: second_block};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -321,7 +333,6 @@ module mseq_align
   assign fill_room = !(fill_ticket[3] != head_ticket_next[3] && fill_ticket[2:0] == head_ticket_next[2:0]);
   assign fetch_read = !orders_empty && fill_room;
   assign fetch_done = fetch_read && fetch_row;
-  assign fetch_slot = order_head.request[4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,7 +392,7 @@ module mseq_align
       issue_row <= fetch_row;
     end
     if (fetch_read && fetch_row)
-      issue_check <= {fetch_lap, fetch_burst, order_head.block} ^ session;
+      issue_check <= {order_head.lap, order_head.burst, order_head.block} ^ session;
     access_row <= issue_row;
     access_ticket <= issue_ticket;
     capture_row <= access_row;

@@ -24,8 +24,6 @@ module mseq_rob
   input  logic         ar_presented,         // ARVALID
   input  logic [4:0]   ar_presented_tag,     // ARID
   input  logic [5:0]   ar_request,
-  input  logic [3:0]   ar_lap,
-  input  logic [4:0]   ar_burst,
   output logic         tag_available,
   output logic [4:0]   tag_next,
   output logic         tag_closing,          // RLAST handshake of a busy tag now
@@ -37,9 +35,6 @@ module mseq_rob
   input  logic [5:0]   query_second_request,
   output logic         query_first_ready,
   output logic         query_second_ready,
-  input  logic [4:0]   fetch_slot,
-  output logic [3:0]   fetch_lap,
-  output logic [4:0]   fetch_burst,
   input  logic [5:0]   release_request,      // lowest request the aligner still reads
 
   // READ PORT
@@ -258,8 +253,6 @@ module mseq_rob
 
   // SLOTS
   logic [NUM_SLOTS-1:0][5:0] slot_number;    // request number mod 64
-  logic [NUM_SLOTS-1:0][3:0] slot_lap;
-  logic [NUM_SLOTS-1:0][4:0] slot_burst;
   logic [31:0] slot_closed;
   logic [31:0] slot_filled;
   logic [31:0] slot_error;
@@ -343,8 +336,6 @@ module mseq_rob
 
     always_ff @(posedge slot_clk) begin
       slot_number[slot] <= ar_request;
-      slot_lap[slot] <= ar_lap;
-      slot_burst[slot] <= ar_burst;
     end
   end
 
@@ -370,8 +361,6 @@ module mseq_rob
                            && !slot_passed[second_slot]
                            && slot_filled[second_slot]
                            && !slot_error[second_slot];
-  assign fetch_lap = slot_lap[fetch_slot];
-  assign fetch_burst = slot_burst[fetch_slot];
 
   // WRITE REGISTERS
   // R data takes one more register on its way to the macros, which sit on both

@@ -20,7 +20,6 @@ module mseq_sched
   input  logic [15:0] request_number,
   input  logic [47:0] request_burst,
   input  logic [23:0] request_ring_index,
-  input  logic [3:0]  request_lap,
   input  logic        request_gap,
   input  logic [5:0]  request_gap_start,
   input  logic [15:0] output_request_low,
@@ -37,8 +36,6 @@ module mseq_sched
   output logic [4:0]  ar_tag,
   output logic [4:0]  take_slot,
   output logic [5:0]  ar_request,
-  output logic [3:0]  ar_lap,
-  output logic [4:0]  ar_burst,
   output logic [4:0]  ddr_awid,
   output logic [31:0] ddr_awaddr,
   output logic [7:0]  ddr_awlen,
@@ -65,7 +62,10 @@ module mseq_sched
     logic [15:0] number;
     logic [47:0] burst;
     logic [23:0] ring_index;
-    logic [3:0]  lap;
+  } read_t;
+
+  typedef struct packed {
+    read_t       read;
     logic        gap;
     logic [5:0]  gap_start;
   } request_t;
@@ -74,7 +74,7 @@ module mseq_sched
   request_t    queue_oldest;
   request_t    incoming;
   request_t    candidate;
-  request_t    head;
+  read_t       head;
   logic [4:0]  queue_read;
   logic [4:0]  queue_write;
   logic [4:0]  queue_count;
@@ -97,10 +97,9 @@ module mseq_sched
     return (burst[47] ^ completed[47]) ? burst[46] : burst < completed;
   endfunction
 
-  assign incoming.number = request_number;
-  assign incoming.burst = request_burst;
-  assign incoming.ring_index = request_ring_index;
-  assign incoming.lap = request_lap;
+  assign incoming.read.number = request_number;
+  assign incoming.read.burst = request_burst;
+  assign incoming.read.ring_index = request_ring_index;
   assign incoming.gap = request_gap;
   assign incoming.gap_start = request_gap_start;
 
@@ -148,7 +147,7 @@ module mseq_sched
       end
       if (head_load) begin
         head_valid <= !queue_empty || request_take;
-        head_written <= burst_written(candidate.burst, write_completed);
+        head_written <= burst_written(candidate.read.burst, write_completed);
       end else begin
         head_written <= burst_written(head.burst, write_completed);
       end
@@ -175,7 +174,7 @@ module mseq_sched
   // core clock.
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head <= candidate;
+      head <= candidate.read;
     end
   end
 
@@ -198,7 +197,7 @@ module mseq_sched
       head_passed <= 1'b0;
     end else begin
       head_passed <= !head_load && (!queue_empty || request_take) && candidate.gap && !gap_distance[5]
-                     && candidate.number == head.number + 16'd1;
+                     && candidate.read.number == head.number + 16'd1;
     end
   end
 
@@ -281,8 +280,6 @@ module mseq_sched
   assign ar_issue = read_issue;
   assign ar_tag = issue_tag;
   assign ar_request = head.number[5:0];
-  assign ar_lap = head.lap;
-  assign ar_burst = head.burst[4:0];
 
   // WRITE ADDRESS CHANNEL
   assign ddr_awid = 5'd0;

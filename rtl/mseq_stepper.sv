@@ -24,7 +24,6 @@ module mseq_stepper (
   output logic [15:0] request_number,
   output logic [47:0] request_burst,
   output logic [23:0] request_ring_index,
-  output logic [3:0]  request_lap,
   output logic        request_gap,         // made as a gap closed
   output logic [5:0]  request_gap_start,   // applications up to the gap's opening
   output logic        desc_valid,
@@ -33,6 +32,9 @@ module mseq_stepper (
   output logic        desc_span,
   output logic [6:0]  desc_offset,
   output logic [15:0] desc_fraction,
+  output logic [3:0]  desc_lap,
+  output logic [4:0]  desc_burst,        // burst pb, low bits
+  output logic        desc_wrap,         // pb is the last burst of its lap
   output logic [15:0] request_low,
   output logic        request_low_valid
 );
@@ -319,7 +321,6 @@ module mseq_stepper (
   logic [23:0] next_ring_count;
   logic        next_ring_wrap;
   logic [23:0] next_ring;
-  logic [3:0]  next_lap;
   logic        same_burst;
   logic        request_first;
   logic        request_second;
@@ -327,14 +328,12 @@ module mseq_stepper (
   logic        beat_active;
   logic        pending_valid;
   logic [23:0] pending_ring;
-  logic [3:0]  pending_lap;
 
   assign count_minus = request_count - 16'd1;
   assign next_burst = stage3_burst + 48'd1;
   assign next_ring_count = stage3_ring + 24'd1;
   assign next_ring_wrap = next_ring_count == ring_bursts;
   assign next_ring = next_ring_wrap ? 24'd0 : next_ring_count;
-  assign next_lap = stage3_lap + {3'd0, next_ring_wrap};
 
   // The first request covers burst pb, the second burst pb + 1 of a beat whose
   // samples reach into the next burst. Burst 0 can be the second request of a
@@ -433,7 +432,6 @@ module mseq_stepper (
 
   always_ff @(posedge clk) begin
     pending_ring <= next_ring;
-    pending_lap <= next_lap;
   end
 
   logic request_clk;
@@ -450,19 +448,16 @@ module mseq_stepper (
       request_number <= request_count;
       request_burst <= stage3_burst;
       request_ring_index <= stage3_ring;
-      request_lap <= stage3_lap;
       request_gap <= gap_open;
     end else if (request_second) begin
       request_number <= request_count;
       request_burst <= next_burst;
       request_ring_index <= next_ring;
-      request_lap <= next_lap;
       request_gap <= gap_open;
     end else begin
       request_number <= count_minus;
       request_burst <= last_burst;
       request_ring_index <= pending_ring;
-      request_lap <= pending_lap;
       request_gap <= 1'b0;
     end
     request_gap_start <= gap_application;
@@ -484,6 +479,9 @@ module mseq_stepper (
     desc_span <= stage3_span;
     desc_offset <= stage3_offset;
     desc_fraction <= stage3_fraction;
+    desc_lap <= stage3_lap;
+    desc_burst <= stage3_burst[4:0];
+    desc_wrap <= next_ring_wrap;
   end
 
   // Requests below the low mark are no longer needed by this stepper's beats.

@@ -22,7 +22,6 @@ module mseq_traj (
   output logic [15:0]   request_number,
   output logic [47:0]   request_burst,
   output logic [23:0]   request_ring_index,
-  output logic [3:0]    request_lap,
   output logic          request_gap,
   output logic [5:0]    request_gap_start,
   output logic [5:0]    output_applications,
@@ -33,7 +32,10 @@ module mseq_traj (
   output logic [15:0]   desc_request,
   output logic          desc_span,
   output logic [6:0]    desc_offset,
-  output logic [15:0]   desc_fraction
+  output logic [15:0]   desc_fraction,
+  output logic [3:0]    desc_lap,
+  output logic [4:0]    desc_burst,
+  output logic          desc_wrap
 );
 
   // Applications are at least 256 beats apart and READ_LEAD is at most
@@ -520,6 +522,59 @@ module mseq_traj (
   assign record_match = tick_last ? record_next_q : record_now_q;
   assign output_apply = tick && !fifo_empty && record_valid_q && record_match;
 
+  // OUTPUT DELAY IN RING BURSTS
+  // The output stepper takes the head record's delay as a ring index and laps
+  // as well. A record that becomes the head as it is written takes the issue
+  // side's result. A later head is divided here after the application before
+  // its own, which lies at least 256 ticks earlier.
+  logic [23:0] head_ring;
+  logic [3:0]  head_laps;
+  logic [4:0]  head_step;        // dividend bits still to take
+  logic        head_take;
+  logic        head_divide;
+  logic        head_clk;
+  logic [31:0] head_bits;
+  logic [24:0] head_shifted;
+  logic [25:0] head_trial;
+
+  assign head_take = issue_apply && (fifo_empty || (fifo_count == 5'd1 && output_apply));
+  assign head_divide = output_apply && fifo_count > 5'd1;
+  assign head_bits = {8'd0, fifo_head.bursts};
+  assign head_shifted = {head_ring, head_bits[head_step - 5'd1]};
+  assign head_trial = {1'b0, head_shifted} - {2'b00, ring_bursts};
+
+  mseq_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_take || head_divide || head_step != 5'd0 || !rst_n),
+    .scan_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_step <= '0;
+      head_ring <= '0;
+      head_laps <= '0;
+    end else if (head_take) begin
+      head_step <= '0;
+      head_ring <= prefetch_ring;
+      head_laps <= prefetch_laps;
+    end else if (head_divide) begin
+      head_step <= 5'd24;
+      head_ring <= '0;
+      head_laps <= '0;
+    end else if (head_step != 5'd0) begin
+      head_step <= head_step - 5'd1;
+      if (head_trial[25]) begin
+        head_ring <= head_shifted[23:0];
+        head_laps <= {head_laps[2:0], 1'b0};
+      end else begin
+        head_ring <= head_trial[23:0];
+        head_laps <= {head_laps[2:0], 1'b1};
+      end
+    end
+  end
+
   // ISSUE STEPPER
   // The issue side uses the stepper's requests and the output side its
   // descriptors. The other outputs are left unused.
@@ -529,6 +584,9 @@ module mseq_traj (
   logic        unused_issue_span;
   logic [6:0]  unused_issue_offset;
   logic [15:0] unused_issue_fraction;
+  logic [3:0]  unused_issue_lap;
+  logic [4:0]  unused_issue_burst;
+  logic        unused_issue_wrap;
   logic [15:0] unused_issue_low;
   logic        unused_issue_low_valid;
   logic [5:0]  unused_issue_applications;
@@ -558,7 +616,6 @@ module mseq_traj (
     .request_number     (request_number),
     .request_burst      (request_burst),
     .request_ring_index (request_ring_index),
-    .request_lap        (request_lap),
     .request_gap        (request_gap),
     .request_gap_start  (request_gap_start),
     .desc_valid         (unused_issue_valid),
@@ -567,6 +624,9 @@ module mseq_traj (
     .desc_span          (unused_issue_span),
     .desc_offset        (unused_issue_offset),
     .desc_fraction      (unused_issue_fraction),
+    .desc_lap           (unused_issue_lap),
+    .desc_burst         (unused_issue_burst),
+    .desc_wrap          (unused_issue_wrap),
     .request_low        (unused_issue_low),
     .request_low_valid  (unused_issue_low_valid)
   );
@@ -579,7 +639,6 @@ module mseq_traj (
   logic [15:0] unused_output_number;
   logic [47:0] unused_output_burst;
   logic [23:0] unused_output_ring_index;
-  logic [3:0]  unused_output_lap;
   logic        unused_output_gap;
   logic [5:0]  unused_output_gap_start;
 
@@ -600,15 +659,14 @@ module mseq_traj (
     .segment_offset     (fifo_head.offset),
     .segment_bursts     (fifo_head.bursts),
     .segment_rate       (fifo_head.rate),
-    .segment_ring       (24'd0),
-    .segment_laps       (4'd0),
+    .segment_ring       (head_ring),
+    .segment_laps       (head_laps),
     .running            (unused_output_running),
     .applications       (output_applications),
     .request_valid      (unused_output_valid),
     .request_number     (unused_output_number),
     .request_burst      (unused_output_burst),
     .request_ring_index (unused_output_ring_index),
-    .request_lap        (unused_output_lap),
     .request_gap        (unused_output_gap),
     .request_gap_start  (unused_output_gap_start),
     .desc_valid         (desc_valid),
@@ -617,6 +675,9 @@ module mseq_traj (
     .desc_span          (desc_span),
     .desc_offset        (desc_offset),
     .desc_fraction      (desc_fraction),
+    .desc_lap           (desc_lap),
+    .desc_burst         (desc_burst),
+    .desc_wrap          (desc_wrap),
     .request_low        (output_request_low),
     .request_low_valid  (output_request_low_valid)
   );
