@@ -373,11 +373,13 @@ $(GATED_RESET_DIR)/pass: $(GATED_RESET_CASE) $(GATED_RESET_CASE:.sv=.expected)
 # two edges can show either, and run resets gives one. No port shows the
 # capture flag even then. gap_open_every_cycle lets the issue side's gap flag
 # follow the stage between ticks, as a sign-off mutant does; run workload
-# catches it at half input rate. A case that the bench does not catch stays in as a
+# catches it at half input rate. delay_laps_bit_lost loses bit 1 of the output
+# side's delay laps as it steps, as another mutant does; run overflow catches
+# it above the maximum delay. A case that the bench does not catch stays in as a
 # known miss in BENCH_CASE_MISSES: sim-bench-cases fails on it, and CI runs
 # the other cases.
 BENCH_CASES := issue_aw_with_ar tag_offered_early ar_read_not_due write_bank_any seg_readback_no_reset \
-  capture_valid_no_reset gap_open_every_cycle
+  capture_valid_no_reset gap_open_every_cycle delay_laps_bit_lost
 BENCH_CASE_MISSES := capture_valid_no_reset
 BENCH_CASE_DIR := $(SIM_DIR)/bench_cases
 BENCH_CASE_RUN_ar_read_not_due := held_responses
@@ -385,6 +387,7 @@ BENCH_CASE_RUN_write_bank_any := held_responses
 BENCH_CASE_RUN_seg_readback_no_reset := resets
 BENCH_CASE_RUN_capture_valid_no_reset := resets
 BENCH_CASE_RUN_gap_open_every_cycle := workload
+BENCH_CASE_RUN_delay_laps_bit_lost := overflow
 
 .PHONY: sim-bench-cases sim-bench-cases-caught
 .PRECIOUS: $(BENCH_CASE_DIR)/%/obj/Vmseq_tb
