@@ -112,10 +112,31 @@ global_route -start_incremental
 set buffers [root_buffers]
 set changed {}
 if {![llength $buffers]} {
-  # The tree came out at or over the target on estimates, so the clock
-  # tree step added no root buffer, and none is added here.
-  utl::info FLW 931 [format "core_clk root: no root buffer, %.3f ns from the target" \
-    [expr {abs($::routed_mean - $::root_target)}]]
+  # The tree came out at or over its target on estimates, so the clock tree
+  # step added no root buffer. Where the routed mean still falls short, one is
+  # added at the clock pin, sized, and kept only where it lands nearer.
+  set error [expr {abs($::routed_mean - $::root_target)}]
+  set pair {}
+  if {$error > 0.02 && $::routed_mean < $::root_target} {
+    set port [[ord::get_db_block] findBTerm core_clk]
+    set x [expr {[[$port getBBox] xMin] / 1000.0}]
+    set added [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+      -net core_clk -location [list $x 20.0] -buffer_name clock_delay -net_name clock_delay]]]
+    set pair [best_pair [list $added]]
+    if {[lindex $pair 2] < $error} {
+      apply_pair [list $added] $pair
+      lappend changed $added
+    } else {
+      remove_buffers [list [$added getName]]
+      set pair {}
+    }
+  }
+  if {[llength $pair]} {
+    utl::info FLW 931 [format "core_clk root: 1 buffer added, %s, %.3f ns from the target on estimates" \
+      [[$added getMaster] getName] [lindex $pair 2]]
+  } else {
+    utl::info FLW 931 [format "core_clk root: no root buffer, %.3f ns from the target" $error]
+  }
 } else {
   set originals [lmap inst $buffers { [$inst getMaster] getName }]
   set kept [best_pair $buffers]
