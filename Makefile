@@ -35,7 +35,7 @@ help:
 	@echo "make model-case  a broken pipeline model, which must fail"
 	@echo "make place       synthesis, floorplan and placement"
 	@echo "make equiv       equivalence of the placed netlist with the RTL"
-	@echo "make equiv-rtl13        the present RTL against release 1.3's, unit by unit"
+	@echo "make equiv-rtl13        every unit against its synthesis, and the unmended ones against release 1.3's RTL"
 	@echo "make equiv-rtl13-cases  two broken clock and SRAM enables and a gate without latch, which must fail"
 	@echo "make equiv-rtl13-mutant the SRAM port 1 chip select tied low against the present RTL"
 	@echo "make early       sign-off's early check on the placed design"
@@ -238,7 +238,7 @@ GATED_DIR := $(BUILD)/gated_branches
 GATED_BRANCHES := rtl/mseq_cfg_port.sv:80 rtl/mseq_compress.sv:116 rtl/mseq_regs.sv:186 rtl/mseq_regs.sv:194 \
   rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:317 rtl/mseq_sched.sv:368 rtl/mseq_stepper.sv:85 rtl/mseq_stepper.sv:94 \
   rtl/mseq_stepper.sv:364 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
-  rtl/mseq_wstage.sv:249
+  rtl/mseq_wstage.sv:249 rtl/mseq_traj.sv:363 rtl/mseq_traj.sv:566
 GATED_CASE := tests/cases/gated_branch_narrowed.patch
 GATED_PROOF = python3 scripts/gated_branches.py $(1) $(GATED_BRANCHES) --files design.json \
   --cells scripts/enable_census_cells.sv --num-tags $(NUM_TAGS)

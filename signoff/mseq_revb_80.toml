@@ -156,6 +156,16 @@ text = ["end else if (request_first || request_second) begin"]
 reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
 
 [[coverage.exclude]]
+module = "mseq_traj"
+text = ["end else if (divide_step != 5'd0) begin"]
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+
+[[coverage.exclude]]
+module = "mseq_traj"
+text = ["end else if (head_step != 5'd0) begin"]
+reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
+
+[[coverage.exclude]]
 module = "mseq_wstage"
 text = ["end else if (burst_start) begin"]
 reason = "the register group's clock gate passes an edge only while its enable is high, as the gate cell check of make equiv-rtl13 shows, and on the path to this if its condition equals that enable (make check-gated-branches), so the hold arm is never taken in functional mode"
