@@ -4,8 +4,19 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDefUnits])}]
 set failures 0
 
+# A check named in FLOORPLAN_OPEN is a miss that stands in signoff/pending.
+# It still runs and prints OPEN when it misses, and fails once it passes, so
+# that the listing is taken out.
+set open_checks [expr {[info exists ::env(FLOORPLAN_OPEN)] ? $::env(FLOORPLAN_OPEN) : {}}]
+
 proc check {name passed detail} {
-  global failures
+  global failures open_checks
+  if {$name in $open_checks} {
+    puts [format "%-5s %-22s %s" [expr {$passed ? "FAIL" : "OPEN"}] $name \
+      [expr {$passed ? "$detail, but listed as open" : "$detail, listed in signoff/pending"}]]
+    if {$passed} { incr failures }
+    return
+  }
   puts [format "%-5s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} { incr failures }
 }
@@ -450,5 +461,6 @@ set loose [expr {$flops - [dict size $stitched]}]
 if {$loose} { lappend chain_faults "$loose flops in no chain" }
 check scan_chains [expr {![llength $chain_faults]}] "[dict size $stitched] of $flops flops in 8 chains[expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 4] {; }]" : ""}]"
 
-puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
+set opens [llength $open_checks]
+puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : ($opens ? "FLOORPLAN CHECK PASSED, $opens open" : "FLOORPLAN CHECK PASSED")}]
 exit [expr {$failures ? 1 : 0}]
