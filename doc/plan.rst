@@ -584,17 +584,19 @@ The tree is built as follows:
   placement estimates.
 - ``clkbuf_8`` cells between the pin and the root bring the mean on the estimates to
   a target below 3.5 ns, where the tree alone falls short of it: 3.22 ns on the base,
-  whose tree alone comes to 2.79 ns at 12.5 ns, and 3.02 ns on the rectangular
-  derivative, whose tree alone is 2.91 ns. The last of them takes the size, of five,
-  that lands nearest, which has been within 0.06 ns. Every sink gets the same delay, so
-  the window does not change.
-- Routing and the repair of the tree on the routed wires add 0.07 to 0.26 ns to the
-  mean on the notched outline and 0.45 ns on the derivative. So once the routed tree is
-  repaired, the mean is measured again on the extracted wires, and the last two root
-  buffers are resized, or one more is added, whichever lands nearest 3.5 ns. Only the
-  changed buffers' nets are routed again. The stage reads the mean by running the tree
-  check itself, because the router's own extraction read it 0.027 ns low (review row
-  R46): 3.503 ns on the base and 3.494 ns on the derivative.
+  whose tree alone comes to 2.92 ns at 12.5 ns, and 3.02 ns on the rectangular
+  derivative. The last of them takes the size, of five, that lands nearest, which has
+  been within 0.06 ns. Every sink gets the same delay, so the window does not change.
+  The derivative's tree alone now comes to 3.10 ns, over its target, so it gets no
+  root buffer at this step.
+- Routing and the repair of the tree on the routed wires add 0.07 to 0.31 ns to the
+  mean. So once the routed tree is repaired, the mean is measured again on the
+  extracted wires, and the last two root buffers are resized, or one more is added,
+  whichever lands nearest 3.5 ns. A tree without root buffers gets one at the clock
+  pin, sized, where the routed mean falls short. Only the changed buffers' nets are
+  routed again. The stage reads the mean by running the tree check itself, because the
+  router's own extraction read it 0.027 ns low (review row R46): 3.493 ns on the base
+  and 3.511 ns on the derivative.
 
 The clock tree script of the project measures the mean and the window at every corner
 and mode on the routed design, because sign-off's figures leave out macro clock pins.
@@ -923,6 +925,13 @@ The die is 2,400 x 3,040 um with the core 10 um inside every edge, so the core i
 macros 2.658 mm2, 3.293 mm2 in all) gives 45.8%. Exactly 46% would need a 3,028 um die,
 so the outline keeps about 0.015 mm2 for the repair of a new placement. The floorplan
 check takes the same band of 42 to 46.5% over the rectangle's rows.
+
+The mends of release 5.0 raised the cells to 0.614 mm2 placed and 0.630 mm2 final
+(mostly the segment FIFO's sixteen records), which gives 46.61% placed and 46.82% final
+on this outline, over the band. The outline fixed here stays inside the band only up
+to about 0.606 mm2 of cells, and the present content would need a die of about 3,060 um for
+46.5% and 3,090 um for 46%. The miss stands in
+``signoff/pending``.
 
 Budgets
 ~~~~~~~
