@@ -569,3 +569,33 @@ without taps and macros.
      - 0 (sign-off)
      - 0.560
      - as run 33
+   * - `36 <36_port_defects.rst>`_ first layout of the mended RTL, base
+     - 1231824
+     - routing, stopped in the antenna stage (one SRAM pin still violated)
+     - not reached
+     - 
+     - 
+     - not reached
+     - not reached
+     - not measured
+     - not measured
+   * - `36 <36_port_defects.rst>`_ derivative, mended RTL before the check change
+     - 1231824
+     - GDS; sign-off slack alone at 12.5 ns
+     - -0.007 at 12.5 ns (sign-off); +0.09 (flow)
+     - 
+     - +0.124 (sign-off)
+     - not measured
+     - 0 (router)
+     - not measured
+     - not measured
+   * - `36 <36_port_defects.rst>`_ trial of the final RTL, three layouts
+     - c2bb93f
+     - GDS; sign-off slack alone at 12.5 ns
+     - +0.750 base, +0.228 revision B, +0.102 derivative, at 12.5 ns (sign-off)
+     - 0
+     - +0.113, +0.113, +0.121 (sign-off)
+     - not measured
+     - 0 (router)
+     - not measured
+     - not measured
