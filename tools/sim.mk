@@ -137,8 +137,9 @@ GATE_DEPOSIT_CASE := tests/cases/deposit_bit_missing.sed
 GATE_TARGETS := sim-gate sim-gate-wrap sim-gate-deposit-case sim-gate-times sim-gate-verilator sim-gate-states \
   sim-gate-states-case
 
-# The output stepper's ring and lap are unread, so synthesis removes them.
-GATE_UNUSED := u_traj.u_output.beat_ring u_traj.u_output.beat_lap
+# The issue stepper's lap is unread, since the check takes its lap from the
+# output side, so synthesis removes it.
+GATE_UNUSED := u_traj.u_issue.beat_lap
 
 ifneq ($(filter $(GATE_TARGETS),$(MAKECMDGOALS)),)
 ifeq ($(and $(GATE_NETLIST),$(GATE_NAME)),)
