@@ -97,7 +97,7 @@ straps, which also drop onto the SRAMs' met4 rings. Signals use met1 to met4 onl
 
 Fed at all its met5 pin shapes, the block's own static drop on the sign-off workload is
 0.039% (0.70 mV) on the worse rail in both revisions at 75 MHz and 0.040% (0.72 mV) at 80
-MHz (run 33), against the specification's 3% per rail. That is the block's share
+MHz (run 37), against the specification's 3% per rail. That is the block's share
 only: the chip grid's drop adds to it, so the chip can spend nearly all of the 3% above
 the block. The SRAMs are taken at 5 mW each, as the specification's limits take them.
 
@@ -107,7 +107,7 @@ Power on the workload
 Sign-off simulates the bench run workload (full rate both ways, 4 samples per cycle) on
 the final netlist with its parasitics at tt_025C_1v80. From release 2.0 on most
 register groups and every SRAM port have their own clock gate, which took a third off
-the block's power. Figures in mW, from sign-off's power table (run 33):
+the block's power. Figures in mW, from sign-off's power table (run 37):
 
 .. list-table::
    :header-rows: 1
@@ -118,40 +118,40 @@ the block's power. Figures in mW, from sign-off's power table (run 33):
      - Revision B, 75 MHz
      - Revision B, 80 MHz
    * - Flops
-     - 14.0
-     - 15.0
-     - 14.0
-     - 15.0
+     - 14.4
+     - 15.4
+     - 14.4
+     - 15.4
    * - Clock gates
-     - 5.2
-     - 5.6
-     - 5.2
-     - 5.6
+     - 5.5
+     - 5.9
+     - 5.5
+     - 5.9
    * - Clock tree buffers and inverters
-     - 10.9
-     - 11.7
-     - 10.9
-     - 11.7
+     - 11.4
+     - 12.2
+     - 11.4
+     - 12.2
    * - Hold buffers and other logic
-     - 10.7
-     - 11.5
-     - 11.6
-     - 12.3
+     - 10.4
+     - 11.1
+     - 11.2
+     - 12.0
    * - SRAMs, their Liberty (clock pins)
      - 22.4
-     - 23.9
+     - 24.0
      - 22.4
-     - 23.9
+     - 24.0
    * - SRAMs, the specification's 5 mW each
      - 50.0
      - 50.0
      - 50.0
      - 50.0
    * - Total
-     - 113.3
-     - 117.6
      - 114.1
      - 118.5
+     - 115.0
+     - 119.4
 
 The SRAMs' share rests on the kit's typical-only view and the 5 mW figure, so the total
 is an estimate, and sign-off leaves glitch power out. The chip's own estimate should
@@ -189,11 +189,11 @@ same at both grades.
 The top's budgets assume a ``core_clk`` insertion delay of 3.5 ns and a skew of 0.6 ns
 at ss, at both grades. We measure insertion from the ``core_clk`` pin to the register and
 SRAM clock pins on the routed, extracted layout, without derates (``make
-check-clock-tree``). The clock gates, 1,714 copies on ``core_clk`` and 9 on ``cfg_clk`` in
-the layouts built at 80 MHz, are nodes of the tree and are given apart. The 20 SRAM clock
+check-clock-tree``). The clock gates, 1,819 copies on ``core_clk`` and 8 on ``cfg_clk``,
+are nodes of the tree and are given apart. The 20 SRAM clock
 pins each sit behind their port's gate. Both revisions have the same tree.
 
-.. list-table:: Core clock tree, measured (base, layout built at 80 MHz, run 33)
+.. list-table:: Core clock tree, measured (base, run 37)
    :header-rows: 1
 
    * - Corner
@@ -202,24 +202,24 @@ pins each sit behind their port's gate. Both revisions have the same tree.
      - Earliest to latest (ns)
      - Clock gates (ns)
    * - ss_100C_1v60
-     - 3.503
-     - 0.328
-     - 3.355 to 3.683
-     - 3.016 to 3.299
+     - 3.493
+     - 0.319
+     - 3.363 to 3.682
+     - 2.994 to 3.281
    * - tt_025C_1v80
-     - 1.932
-     - 0.177
-     - 1.852 to 2.030
-     - 1.678 to 1.834
+     - 1.948
+     - 0.206
+     - 1.864 to 2.069
+     - 1.685 to 1.849
    * - ff_n40C_1v95
-     - 1.294
-     - 0.111
-     - 1.236 to 1.347
-     - 1.136 to 1.223
+     - 1.309
+     - 0.128
+     - 1.252 to 1.381
+     - 1.137 to 1.237
 
-``cfg_clk`` has a mean insertion of 1.341 ns at ss with a 0.032 ns window. Revision B
-keeps the tree cell for cell; its wires around the moved pins give 3.505 ns and a 0.328
-ns window at ss. The tree check reads the same figures under the 75 MHz, 80 MHz and shift
+``cfg_clk`` has a mean insertion of 1.184 ns at ss with a 0.055 ns window. Revision B
+keeps the tree cell for cell; its wires around the moved pins give 3.495 ns and a
+0.320 ns window at ss. The tree check reads the same figures under the 75 MHz, 80 MHz and shift
 constraints, because insertion does not depend on the period. The chip should assume
 3.5 ns of insertion at ss at either grade. Sign-off holds every register
 clock pin to 150 ps of slew at tt, which the gate copies are sized for.
@@ -293,8 +293,8 @@ edge, and an output is needed that long before the next one. Every budget counts
 the clock edge as it arrives at the block's registers, not from the edge at the block's
 clock pin: the delivered constraints name, with ``-clock`` and ``-reference_pin``, one
 register's clock pin whose arrival is the mean of its clock's registers at every corner
-(in the present views ``u_align.line[75]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_cfg_port.reg_rdata[16]$_DFFE_PP0P_/CLK`` for ``cfg_clk``, in both revisions and at
+(in the present views ``u_traj.fifo[891]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_cfg_port.cfg_write_data[16]$_DFF_P_/CLK`` for ``cfg_clk``, in both revisions and at
 both grades). The ``ddr_`` budget thus already includes the block's insertion delay of
 about 3.5 ns, and the chip's tree is balanced to it. With the 5% derates, setup counts
 from the late arrival and hold from the early one. In flat timing the common-path credit
@@ -339,14 +339,14 @@ clocks run at 25 MHz, and every clock gate is open.
      - Flops
    * - 0 to 6
      - ``core_clk``
-     - 1,629 to 1,644 each (11,456 together, the 120 spare flops included)
+     - 1,824 to 1,832 each (12,789 together, the 120 spare flops included)
    * - 7
      - ``cfg_clk``
      - 79
 
 No chain mixes clocks, and none ends on a synchronizer's first stage. ``scan_out`` is
 driven low in functional mode. The chain lengths are those of the base's final layout
-(run 23); revision B keeps them, and a fix that uses a spare flop does not change them.
+(run 37); revision B keeps them, and a fix that uses a spare flop does not change them.
 
 Spare cells
 -----------
@@ -641,9 +641,9 @@ than 10 ps better than the block anywhere, or has no path where the block has on
 revisions pass at every corner and at both grades, with 1,398 checks each. The table
 gives the worst difference, model slack minus flat slack, over each interface's inputs
 and outputs. A positive figure is a model that reads better than the block, and a
-negative one pessimism. The figures are from the layouts built at 80 MHz (run 33). The two grades
-give the same figures to the picosecond, although the flat setup slacks of the 80 MHz
-grade are up to 0.833 ns smaller.
+negative one pessimism. The figures are from run 37's layouts. The two grades give the
+same figures to the picosecond, although the flat setup slacks of the 80 MHz grade are
+smaller.
 
 .. list-table:: Worst model minus flat slack, setup / hold (ns, both grades)
    :header-rows: 1
@@ -655,49 +655,49 @@ grade are up to 0.833 ns smaller.
      - ``reg_``
      - Others
    * - Base, ss
+     - +0.001 / +0.002
      - +0.001 / +0.001
-     - +0.001 / +0.001
-     - -0.148 / -0.147
+     - -0.134 / -0.134
      - +0.000 / +0.001
-     - +0.000 / +0.003
+     - +0.001 / +0.001
    * - Base, tt
      - +0.001 / +0.002
      - +0.001 / +0.001
-     - -0.082 / -0.083
-     - +0.001 / +0.002
-     - +0.001 / +0.003
+     - -0.074 / -0.074
+     - +0.001 / +0.001
+     - +0.001 / +0.001
    * - Base, ff
      - +0.001 / +0.001
      - +0.001 / +0.000
-     - -0.057 / -0.056
+     - -0.051 / -0.050
      - +0.000 / +0.001
-     - +0.001 / +0.002
+     - +0.001 / +0.000
    * - Revision B, ss
+     - +0.001 / +0.002
      - +0.001 / +0.001
-     - +0.001 / +0.001
-     - -0.143 / -0.147
+     - -0.129 / -0.129
      - +0.000 / +0.001
-     - +0.000 / +0.003
+     - +0.001 / +0.001
    * - Revision B, tt
      - +0.001 / +0.002
      - +0.001 / +0.001
-     - -0.081 / -0.082
-     - +0.001 / +0.002
-     - +0.001 / +0.003
+     - -0.073 / -0.075
+     - +0.001 / +0.001
+     - +0.001 / +0.001
    * - Revision B, ff
      - +0.001 / +0.001
      - +0.001 / +0.000
-     - -0.054 / -0.056
+     - -0.049 / -0.051
      - +0.000 / +0.001
-     - +0.001 / +0.002
+     - +0.001 / +0.000
 
-Inputs agree with the block to within 4 ps either way, except the bound from
-``scan_en`` into ``cfg_clk``, which the model reads up to 16 ps worse. Every output reads
-worse in the model, by up to 0.306 ns at ss, 0.170 ns at tt and 0.115 ns at ff
-(``ddr_rready``, setup), in both revisions and at both grades. Flat timing credits the
-clock path that an output's register shares with the reference register. The model has a
-single clock pin and cannot see that shared path. The ``reg_`` outputs, on the short
-``cfg_clk`` tree, lose at most 0.137 ns.
+Inputs agree with the block to within 3 ps either way, except the bound from
+``scan_en`` into ``cfg_clk``, which the model reads up to 178 ps worse at ss (9 ps at tt
+and 22 ps at ff). Every output reads worse in the model, by up to 0.299 ns at ss, 0.167
+ns at tt and 0.114 ns at ff (``scan_out[3]``, setup), in both revisions and at both
+grades. Flat timing credits the clock path that an output's register shares with the
+reference register. The model has a single clock pin and cannot see that shared path.
+The ``reg_`` outputs, on the short ``cfg_clk`` tree, lose at most 0.073 ns.
 
 Rectangular derivative
 ----------------------
@@ -753,7 +753,7 @@ scan, spares and the models' use holds for it, except where this section differs
      - South edge, from x = 880 um eastward at 8.28 um: ``test_mode``,
        ``scan_in[0:7]``, ``scan_out[0:7]``
 
-.. list-table:: Derivative's core clock tree, measured (run 34)
+.. list-table:: Derivative's core clock tree, measured (run 37)
    :header-rows: 1
 
    * - Corner
@@ -762,30 +762,30 @@ scan, spares and the models' use holds for it, except where this section differs
      - Earliest to latest (ns)
      - Clock gates (ns)
    * - ss_100C_1v60
-     - 3.494
-     - 0.443
-     - 3.330 to 3.773
-     - 2.939 to 3.228
+     - 3.511
+     - 0.401
+     - 3.326 to 3.727
+     - 2.995 to 3.261
    * - tt_025C_1v80
-     - 1.918
-     - 0.266
-     - 1.816 to 2.082
-     - 1.630 to 1.805
+     - 1.955
+     - 0.203
+     - 1.863 to 2.066
+     - 1.699 to 1.829
    * - ff_n40C_1v95
-     - 1.272
-     - 0.170
-     - 1.204 to 1.374
-     - 1.098 to 1.211
+     - 1.310
+     - 0.131
+     - 1.239 to 1.370
+     - 1.143 to 1.219
 
-``cfg_clk`` has a mean insertion of 1.049 ns at ss with a 0.050 ns window. The tree has
-1,741 gate copies on ``core_clk``. The chip should assume 3.5 ns of insertion at ss at
+``cfg_clk`` has a mean insertion of 1.283 ns at ss with a 0.093 ns window. The tree has
+1,935 gate copies on ``core_clk``. The chip should assume 3.5 ns of insertion at ss at
 either grade, as for the revisions.
 
-Sign-off gives the derivative, on the workload at tt, 114.2 mW at 75 MHz and 118.6 mW at
-80 MHz, and a worst setup slack at ss of +0.730 and +0.353 ns (run 34). Its Liberty
+Sign-off gives the derivative, on the workload at tt, 114.8 mW at 75 MHz and 119.3 mW at
+80 MHz, and a worst setup slack at ss of +0.468 and +0.091 ns (run 37). Its Liberty
 models serve both grades, and ``make check-models`` finds no port of either grade more
 than 10 ps better in the model than in flat timing. Its delivered constraints name
-``u_compress.gather[198]$_DFF_P_/CLK`` and ``u_cfg_port.cfg_address[6]$_DFF_P_/CLK`` as
+``u_traj.u_issue.delay_rate[15]$_DFF_P_/CLK`` and ``u_cfg_port.reg_rdata[11]$_DFFE_PP0P_/CLK`` as
 the reference registers.
 
 What is estimated or not signed off
