@@ -599,3 +599,33 @@ without taps and macros.
      - 0 (router)
      - not measured
      - not measured
+   * - `37 <37_release_5_0.rst>`_ first make signoff
+     - da83a7c (97ab359 before the bench)
+     - stopped at the derivative's clock tree check (mean insertion 3.404 ns)
+     - as run 36's trial
+     - 0
+     - as run 36's trial
+     - not measured
+     - 0 (router)
+     - 0.626 base
+     - 46.35% base
+   * - `37 <37_release_5_0.rst>`_ make signoff, base and revision B
+     - d5c8ed6 (086d3f0 at sign-off)
+     - sign-off at both grades, SIGNOFF PASS
+     - +1.583, +0.605 at 13.333 ns; +0.750, +0.228 at 12.5 ns
+     - 0
+     - +0.113
+     - 8 and 9 edges routed again, 0 at the west mouth
+     - 0 (sign-off)
+     - 0.626, 0.629
+     - 46.35%
+   * - `37 <37_release_5_0.rst>`_ make signoff, derivative
+     - d5c8ed6 (086d3f0 at sign-off)
+     - sign-off at both grades, SIGNOFF PASS; utilization missed (own check, listed)
+     - +0.468 at 13.333 ns; +0.091 at 12.5 ns
+     - 0
+     - +0.121
+     - 5 edges routed again, none in the north band
+     - 0 (sign-off)
+     - 0.630
+     - 46.61% placed, 46.82% final (missed)

@@ -13,69 +13,100 @@ derivative, `mseq_rect`, lays the same netlist out anew for a plain rectangular 
 with the DDR controller to the north. Each layout is signed off in two speed grades:
 75 MHz, the specification's, and 80 MHz, for the emulator's faster model. Release 2.0
 added clock gates on most register groups and every SRAM port, release 2.1 proved that
-RTL equal to release 1.3's, release 3.0 built both revisions anew at 12.5 ns, and
-release 4.0 adds the derivative.
+RTL equal to release 1.3's, release 3.0 built both revisions anew at 12.5 ns, release
+4.0 added the derivative, and release 5.0 mends eight defects of the RTL seen at the
+ports and lays all three layouts out again.
 
 <img src="doc/images/mseq_routed.png" alt="Routed layout" width="400">
 
-The routed base (the layout of runs 33 and 35, identical): macros (pink), standard
-cells (grey), and met3 (green) and met4 (red) wires, drawn by `make picture`.
+The routed base (run 37): macros (pink), standard cells (grey), and met3 (green) and
+met4 (red) wires, drawn by `make picture`.
 
-## Release 4.0
+## Release 5.0
 
-Release 4.0 is the commit of this README. One `make signoff` from a clean clone of
-commit 2a6d1bb (brought to 11b45a4, which adds only the derivative's recorded figures,
-before its sign-off runs), standing in the project's folder where sign-off's lock check
-finds the locked copies, rebuilt the three layouts from synthesis on, wrote their views, ran
-the project's own checks on each and signed off all six configurations (run 35). The RTL
-is release 2.1's.
+Release 5.0 is the commit of this README. It mends eight defects of the RTL that a
+self-checking run against the interface specification found at the ports (run 36), and
+lays every layout out anew from the mended RTL (run 37). One `make signoff` from a clean
+clone of commit d5c8ed6, standing in the project's folder where sign-off's lock check
+finds the locked copies, rebuilt the three layouts from synthesis on, wrote their views
+and ran the project's own checks on each, and stopped at the base's gate-level wrap
+runs: the deposit named the issue stepper's lap, which synthesis now removes. After
+that fix (086d3f0) the rest of its recipe ran by hand in the same clone and build: the
+gate-level runs of the three netlists in order, side by side with the six sign-off runs,
+two at a time. While it ran, the clone was brought forward, each time before the step
+that the commit touches: to 8394f64 (the recorded figures), 636891a (tools notes),
+5f0a0ee (the division groups' hold arms in the gated-branch proof and the coverage
+exclusions), 1bfc038 (the derivative's utilization as a listed miss, below) and 086d3f0.
+None of them changes a layout input. An earlier start, from da83a7c, stopped at the
+derivative's clock tree check (mean insertion 3.404 ns): its tree step had added no
+root buffer, and the root delay stage could only resize one. The stage now adds one at
+the clock pin in that case (d5c8ed6).
 
-| Configuration | `make signoff` (run 35) | `signoff run --release` (run 35) |
-|---|---|---|
-| `signoff/mseq.toml`, base, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) | not run |
-| `signoff/mseq_revb.toml`, revision B, 75 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | not run |
-| `signoff/mseq_80.toml`, base, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) | run 33, SIGNOFF PASS on the same DEF |
-| `signoff/mseq_revb_80.toml`, revision B, 80 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) | run 33, SIGNOFF PASS on the same DEF |
-| `signoff/mseq_rect.toml`, derivative, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (25 min) |
-| `signoff/mseq_rect_80.toml`, derivative, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) | SIGNOFF PASS, 30 checks (25 min) |
+| Configuration | `make signoff` (run 37) |
+|---|---|
+| `signoff/mseq.toml`, base, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) |
+| `signoff/mseq_revb.toml`, revision B, 75 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) |
+| `signoff/mseq_80.toml`, base, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) |
+| `signoff/mseq_revb_80.toml`, revision B, 80 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) |
+| `signoff/mseq_rect.toml`, derivative, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) |
+| `signoff/mseq_rect_80.toml`, derivative, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) |
 
-The base's and revision B's final DEFs are byte-identical to release 3.0's (base md5
-042ce7c34f075e8f38fdec109d38c5ff, revision B b47196159d59c47c27b4e570cdf8d350), so their
-figures did not move and their rows of `runs/signoff.csv` stand. The derivative's final
-DEF (md5 704e8497d9e8f51f84715a92e45741d3) is the one of run 34, on which its two
-configurations were recorded with `--record`. `make signoff` took 150 min, half of it for the six sign-off runs, two at a time; its
-first start stopped within a minute on a fault of the new make rules (the flow's steps
-of two layouts built side by side ran out of order), fixed in 2a6d1bb. CI (`.ci/run`,
-clean clone of 11b45a4, empty HOME) passed in 19 min 19 s. The commits after 11b45a4
-change only `doc/`, `runs/`, `tools/README.rst` and this file. Nothing stands in
-`signoff/pending`.
+The base and revision B are signed off at both grades, with every own check passing.
+The derivative passes sign-off at both grades and every own check but one: its
+utilization misses the 46% target (46.82%), so it is not signed off on that target.
+`signoff run --release` was not run on these layouts.
 
-Changes since release 3.0 (d029faf), in runs 34 and 35:
+Final DEF md5: base 53f2e6a5beecd84cbcf84b24c05bcae2, revision B
+3e8c2f61599d23d31b53a3f77011a64b, derivative 820eeff98fd9439f183fe0b44cfd7e02, the same
+as the layouts on which every configuration's figures were recorded with `--record`
+(run 36's trial layouts for the base and revision B, and the derivative built again with
+the root delay fix). The layouts, views and own checks took about 70 minutes, the gate-level runs 43 minutes and the six sign-off runs, beside them, 99 minutes. CI (`.ci/run`, clean clone of 1bfc038, empty HOME) passed in 26 min 8 s; the commits after it change no target that CI runs. `signoff/pending` holds one row, the derivative's
+utilization, which the project's floorplan check measures (under Open).
 
-- The rectangular derivative: a section of the specification (Rectangular derivative)
-  with its outline, pins, budgets at both grades and a floorplan derived from the data
-  flow; its own macro, pin and grid-position scripts (`flow/rect_grid.tcl`,
-  `flow/macros_rect.tcl`, `flow/pins_rect.tcl`), with every other stage shared through
-  the flow's settings; its own pin check and the floorplan check's rules for a
-  rectangle, each with a bad case; two sign-off configurations; views, models and every
-  own check as for the revisions; and its placement, floorplan and pin checks and the
-  early sign-off check in CI, beside the base's.
-- The root delay stage takes its reading of the routed clock mean from the tree check
-  itself and aims at 3.5 ns on every layout (review row R46). The router's own
-  extraction had read the mean 0.027 ns low on the base. The base's DEF did not change.
-- The R channel stage that release 3.0's analysis offered for the next grade is
-  withdrawn: it would miss the full-rate requirement at every tag count (row R47).
-- Review rows D1 to D7 for the derivative.
+No ECO or metal-change script fell out of use: revision B is made again by its own
+scripts as the ECO on the new base, and the derivative has no ECO.
 
-Release 3.0 stays buildable from commit d029faf, whose README gives its runs (32 and
-33). Release 2.1 is commit e4f8e4a, release 2.0 5bcc57e, release 1.3 407a5c7, release
-1.2 8d4e21d, release 1.1 115c2fb and release 1.0 81fbbf8.
+Changes since release 4.0 (56f578a), in runs 36 and 37:
+
+- RTL: a slot whose request the output has passed never answers a query, and each block
+  is checked against the lap and burst that the output side computes for the beat; a
+  beat whose blocks are not all ready places no orders; a read issued ahead of the
+  release pointer is no longer marked passed; the segment FIFO holds sixteen
+  applications; a delay of a ring or more is divided into ring index and laps; a stray
+  B response is ignored; a request passed across a gap without positions is discarded
+  within four cycles; and requests 0 to 31 go out before the output side's first
+  request.
+- Bench: a test for each defect (slot_record, boundary_close, early_issue, fifo_lead,
+  stray_b, ring_below, discard_gap, first_window), each after the present test of one of
+  the twelve runs, and two tests for mutants that the mends' new logic left alive
+  (gap_half_rate, newer_lap), each with a bad case in CI.
+- Specification: the rules that a reader had to guess are stated (the cfg reset's
+  repeated access, any beat after the 16th, the SESSION of the check, the port timing of
+  a core reset, admission, the W beats past staging, status events of output beats,
+  TIMELINE, the queue's 32 requests, the AR bound of a waiting read, the WLAST bound),
+  and the mended rules with them (the passed rule and its discard bound, the window
+  across beats without a position, every READ_LEAD from 2 to 4,095, the sixteen-entry
+  FIFO).
+- The antenna stage gives a pin that still reads violated another diode, up to three
+  rounds (the base needed two). The root delay stage adds a root buffer at the clock
+  pin where the tree step added none and the routed mean falls short (the derivative,
+  3.511 ns).
+- `make equiv-rtl13` proves the six units that the mends changed against their own
+  synthesis only; the other six stay proved against release 1.3's RTL. The hold arms of
+  the two new division groups join the gated-branch proof and the coverage exclusions.
+- The derivative's utilization (46.82% final) misses the 46% target on its fixed
+  outline. The floorplan check takes a list of open checks, prints a listed miss as
+  OPEN and fails once it passes; the miss stands in `signoff/pending`.
+
+Release 4.0 stays buildable from commit 56f578a, whose README gives its runs (34 and
+35). Release 3.0 is commit d029faf, release 2.1 e4f8e4a, release 2.0 5bcc57e, release 1.3
+407a5c7, release 1.2 8d4e21d, release 1.1 115c2fb and release 1.0 81fbbf8.
 
 ## The rectangular derivative
 
 <img src="doc/images/mseq_rect_routed.png" alt="Routed derivative" width="400">
 
-The derivative's routed layout (run 35), drawn by `make rect-picture` like the picture
+The derivative's routed layout (run 37), drawn by `make rect-picture` like the picture
 above. The die is 2,400 x 3,040 um. The whole AXI4 master stands on the north edge, the
 sample input on the west edge, the sample output on the south edge's east half and the
 register port, clocks, resets and test pins on its west half. Three columns of macros
@@ -90,35 +121,28 @@ section Rectangular derivative derives the sizes, and runs/34 shows the placemen
 ## Power
 
 Sign-off's power on the workload at tt_025C_1v80, in mW, by class (`make
-power-breakdown`; runs 33 for the revisions, whose layouts did not change, and 34 for
-the derivative):
+power-breakdown` on the recorded sign-off runs of run 37's layouts):
 
 | Class | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Derivative, 75 MHz | Derivative, 80 MHz |
 |---|---|---|---|---|---|---|
-| Flops | 14.0 | 15.0 | 14.0 | 15.0 | 14.1 | 15.0 |
-| Clock gates | 5.2 | 5.6 | 5.2 | 5.6 | 5.3 | 5.7 |
-| Clock tree buffers and inverters | 10.9 | 11.7 | 10.9 | 11.7 | 11.3 | 12.0 |
-| Hold buffers and other logic | 10.7 | 11.5 | 11.6 | 12.3 | 11.1 | 11.9 |
-| SRAMs, their Liberty (clock pins) | 22.4 | 23.9 | 22.4 | 23.9 | 22.4 | 24.0 |
+| Flops | 14.4 | 15.4 | 14.4 | 15.4 | 14.5 | 15.5 |
+| Clock gates | 5.5 | 5.9 | 5.5 | 5.9 | 5.8 | 6.1 |
+| Clock tree buffers and inverters | 11.4 | 12.2 | 11.4 | 12.2 | 11.3 | 12.1 |
+| Hold buffers and other logic | 10.4 | 11.1 | 11.2 | 12.0 | 10.9 | 11.6 |
+| SRAMs, their Liberty (clock pins) | 22.4 | 24.0 | 22.4 | 24.0 | 22.4 | 23.9 |
 | SRAMs, the specification's 5 mW each | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 |
-| Total | 113.3 | 117.6 | 114.1 | 118.5 | 114.2 | 118.6 |
+| Total | 114.1 | 118.5 | 115.0 | 119.4 | 114.8 | 119.3 |
 | Limit | 119.2 | 136.0 | 120.1 | 136.7 | 119.8 | 124.4 |
 
-The derivative's limits are 5% above revision B's release 3.0 figures. Its total is
-within 0.1% of revision B's at both grades, but two classes move by more than 2%:
-
-- The clock tree takes 0.35 mW more (+3.2%, +2.6% at 80 MHz). The taller outline puts
-  the tree's root 1.6 to 1.9 mm from the clock pin against 1.4 mm in the base, and the
-  repair of the routed tree worked against a wider spread of routed delays (0.494 ns
-  before repair and 0.374 ns after, against 0.376 and 0.240 ns on the base), so it
-  carries more and larger stages. Its window
-  is 0.443 ns at ss against 0.328 ns.
-- Hold buffers and other logic take 0.5 mW less (-4.0%, -3.3% at 80 MHz). Revision B
-  carries the ECO's copy of the R channel's decomposed cone and the ECO's repairs (377
-  cells added) on top of the base's logic; the derivative has no ECO, and its repair
-  was timed against revision B's budgets from placement on.
-
-The clock gates take 2.3% more (0.1 mW), with 1,741 gate copies against 1,714.
+The mends cost the base 0.8 mW at 75 MHz (+0.7% on release 4.0's 113.3 mW). The flops
+take 0.4 mW more (12,868 against 11,536), the clock gates 0.3 mW (1,819 copies on
+`core_clk` against 1,714) and the tree 0.5 mW, while other logic takes 0.3 mW less. The
+sixteen segment FIFO records, the write awaiting count and the output side's ring
+division load only at segment applications and B responses, so most of the new flops
+stand behind closed gates in the workload. Every configuration stays under its limit,
+the derivative by 5.0 mW at 75 MHz and 5.1 mW at 80 MHz. Against revision B, the
+derivative's gates take 4.5% more (1,935 copies) and its other logic 3.0% less, since it
+carries no ECO cone and no ECO repairs.
 
 <img src="doc/images/mseq_gates.png" alt="Clock gates" width="600">
 
@@ -130,41 +154,40 @@ to each of its flops.
 
 ## Targets and results
 
-Figures are sign-off's, from the whole runs of `make signoff` in run 35, with extracted
-parasitics and 5% derates, unless a row says otherwise; the base's and revision B's
-layouts are those of run 33, byte for byte, and their figures are run 33's. The
-project's own checks ran in the same `make signoff`. Both grades judge the same layout
-of each revision and of the derivative. The derivative takes revision B's budgets.
+Figures are sign-off's, from the whole runs of `make signoff` in run 37, with extracted
+parasitics and 5% derates, unless a row says otherwise. The project's own checks ran in
+the same `make signoff`. Both grades judge the same layout of each revision and of the
+derivative. The derivative takes revision B's budgets.
 
 | Target | Specification | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Derivative, 75 MHz | Derivative, 80 MHz | Source |
 |---|---|---|---|---|---|---|---|---|
-| Setup at ss_100C_1v60 | met, with the grade's and revision's budgets | +1.655 ns | +1.155 ns | +0.657 ns | +0.280 ns | +0.730 ns | +0.353 ns | sign-off |
-| Setup margin at 75 MHz, revision B and the derivative | +0.15 ns | | | +0.657 ns | +0.730 ns |  | | sign-off goal |
-| Hold at ff_n40C_1v95, both modes | met | +0.110 ns | +0.110 ns | +0.110 ns | +0.110 ns | +0.088 ns | +0.088 ns | sign-off |
-| Setup and hold in the flow's own timing, both modes, ss and ff | no negative end | +0.57 ns setup against revision B's 80 MHz budgets, which bind every path tighter | same layout | +0.366 ns setup, +0.019 ns hold, at 80 MHz | same layout | +0.399 ns setup, +0.108 ns hold, at 80 MHz | same layout | the flow's final reports |
+| Setup at ss_100C_1v60 | met, with the grade's and revision's budgets | +1.583 ns | +0.750 ns | +0.605 ns | +0.228 ns | +0.468 ns | +0.091 ns | sign-off |
+| Setup margin at 75 MHz, revision B and the derivative | +0.15 ns | | | +0.605 ns | | +0.468 ns | | sign-off goal |
+| Hold at ff_n40C_1v95, both modes | met | +0.113 ns | +0.113 ns | +0.113 ns | +0.113 ns | +0.121 ns | +0.121 ns | sign-off |
+| Setup and hold in the flow's own timing, both modes, ss and ff | no negative end | +0.460 ns setup, +0.127 ns hold, against revision B's 80 MHz budgets, which bind every path tighter | same layout | +0.212 ns setup, +0.039 ns hold, at 80 MHz | same layout | +0.177 ns setup, +0.114 ns hold, at 80 MHz | same layout | the flow's final reports |
 | AXI4 master budget, in and out | 6.0, 5.625, 7.3, 6.844 ns | met | met | met | met | met (7.3 ns) | met (6.844 ns) | sign-off (port budgets) |
 | Sample output budget | 5.3, 4.969, 6.7, 6.281 ns | met | met | met | met | met (6.7 ns) | met (6.281 ns) | sign-off (port budgets) |
 | Sample input, register port, shift | 5.3 or 4.969 ns; 16 ns; 40% | met | met | met | met | met | met | sign-off (port budgets) |
 | Slew and load limits, clock-pin slew at tt under 150 ps | met | met | met | met | met | met | met | sign-off electrical and clocks |
-| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.05 ns | 3.503 ns | same layout | 3.505 ns | same layout | 3.494 ns | same layout | `make check-clock-tree` |
-| Sink window at ss | at most 0.6 ns | 0.328 ns | same layout | 0.328 ns | same layout | 0.443 ns | same layout | `make check-clock-tree` |
-| Utilization (cells, taps, macros over the notched core) | inside the floorplan check's 42.0 to 46.5% | 45.45% | same layout | base placement | same layout | 45.75% placed, 45.97% final (rectangular core) | same layout | floorplan check |
-| Scan | eight chains, every flop in one | 11,536 flops in 8 chains | same | the same chains | same | 11,536 flops in 8 chains | same | floorplan check, scan shift |
+| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.05 ns | 3.493 ns | same layout | 3.495 ns | same layout | 3.511 ns | same layout | `make check-clock-tree` |
+| Sink window at ss | at most 0.6 ns | 0.319 ns | same layout | 0.320 ns | same layout | 0.401 ns | same layout | `make check-clock-tree` |
+| Utilization (cells, taps, macros over the notched core) | 46%; the floorplan check passes 42.0 to 46.5% | 46.35% | same layout | base placement | same layout | 46.61% placed, 46.82% final (rectangular core): missed, in `signoff/pending` | same layout | floorplan check |
+| Scan | eight chains, every flop in one | 12,868 flops in 8 chains | same | the same chains | same | 12,868 flops in 8 chains | same | floorplan check, scan shift |
 | Spare pool | 60 clusters, all free | 60 clusters, 900 cells, none in use | same | the same, in place | same | 60 clusters, 900 cells, none in use | same | `mseq_spares.csv` of `make views` |
 | Outline (die area, width, height), pin sides and order | 8,169,600 um2, 2,960 um, 2,760 um | met | met | met, frozen tree and pins | met | 7,296,000 um2, 2,400 um, 3,040 um; met, own pin check | met | sign-off goals and frozen, own pin check |
 | Static IR drop per rail, 5 mW per SRAM | 3% | 0.039% | 0.040% | 0.039% | 0.040% | 0.039% | 0.040% | sign-off, fed at the met5 pins |
-| Workload power at tt | 119.2, 136.0, 120.1, 136.7 mW at most (base, revision B) | 113.3 mW | 117.6 mW | 114.1 mW | 118.5 mW | 114.2 mW (limit 119.8) | 118.6 mW (limit 124.4) | sign-off (estimate) |
-| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | | | 1.44% (377, 86, 124, 63) | same layout |  |  | sign-off goal |
+| Workload power at tt | 119.2, 136.0, 120.1, 136.7 mW at most (base, revision B) | 114.1 mW | 118.5 mW | 115.0 mW | 119.4 mW | 114.8 mW (limit 119.8) | 119.3 mW (limit 124.4) | sign-off (estimate) |
+| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | | | 1.56% (455, 103, 135, 79) | same layout |  |  | sign-off goal |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | sign-off |
 | Liberty models against flat timing, every port bit, setup and hold, three corners | model never more than 10 ps better | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | `make check-models` |
 | Throughput, input and output | 4.0 samples per cycle each | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | bench run workload at each grade's period |
 | Full rate up to a read latency of | 24 x NUM_TAGS - 1 (647) cycles | 647 cycles | same | same RTL | same | same RTL | same | bench run tag_limit |
-| Standard cells | about 35,000 | 30,165 after synthesis | same netlist | same netlist | same | same netlist | same | synthesis at 12.5 ns, NUM_TAGS 27 |
-| Gcell edges over the routing reserve, every net routed again | none at the west mouth | 2 edges, 0 at the west mouth | same layout | 1 edge, at the west mouth (1 track over); listed under Open | same layout | 36 edges, none in the north band where the AXI data buses enter, 1 at the read band's west mouth | same layout | `make congestion` |
-| Coverage, lines and branches | 90% | 99.8% and 99.3% | 99.8% and 99.3% | same bench | same bench | same bench | same bench | sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | same bench | same bench | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Standard cells | about 35,000 | 34,032 after synthesis | same netlist | same netlist | same | same netlist | same | synthesis at 12.5 ns, NUM_TAGS 27 |
+| Gcell edges over the routing reserve, every net routed again | none at the west mouth | 8 edges (11 tracks), all in the read band, 0 at its west mouth | same layout | 9 edges (12 tracks), 8 in the read band, 0 at its west mouth | same layout | 5 edges (7 tracks), none in the north band where the AXI data buses enter, 4 at the read band's west mouth | same layout | `make congestion` |
+| Coverage, lines and branches | 90% | 98.9% and 98.5% | 98.9% and 98.5% | same bench | same bench | same bench | same bench | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same bench | same bench | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off |
 | Every bench run on the final netlist, four-state and Verilator | pass | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | `make signoff` |
-| Aligner indices below the arrays' size | proved | proved, 14 lines | same RTL | same RTL | same RTL | same RTL | same RTL | `make check-align-index` |
+| Aligner indices below the arrays' size | proved | proved, 11 lines | same RTL | same RTL | same RTL | same RTL | same RTL | `make check-align-index` |
 
 Sign-off counts utilization over the core's bounding box; the floorplan check counts the
 notched core, as the plan defines it, and the derivative's rectangular core.
@@ -204,7 +227,7 @@ with the period; hold, shift mode and the register port do not.
 
 ## RTL freeze
 
-The RTL was frozen at commit a407cf1 and changed three times after that. The first change
+The RTL was frozen at commit a407cf1 and changed four times after that. The first change
 was for a stated requirement: a read tag freed at its RLAST handshake is named in the AR
 register on the same edge, so that full rate holds to 24 x NUM_TAGS - 1 cycles of read
 latency (design review rows A2 and C1 to C10). The second fixes the wrap of the 48-bit
@@ -213,15 +236,22 @@ third gates the clocks of the register groups and of every SRAM port, because re
 1.3's power report put 32.4 mW in 10,179 flops on an ungated clock, 17.3 mW in the clock
 tree and 38.9 mW in the SRAMs' clock pins, selected or not (review row R24, run 27). Its
 gates take their enable from the registers' own load conditions, so no register loads on
-another cycle; `make equiv-rtl13` proves this RTL equal to release 1.3's, and sign-off's
-equiv and rtl checks and the project's own equivalence prove the netlists against it. The outline that 46% gives is the one in use: a 2,960 x
+another cycle; `make equiv-rtl13` proved that RTL equal to release 1.3's (run 30). The
+fourth change, in release 5.0, mends eight defects that a self-checking run against the
+interface specification found at the ports (run 36), each with a bench test. It changes
+the function of six units, so `make equiv-rtl13` now proves only the other six against
+release 1.3's RTL, and the six against their own synthesis. Sign-off's equiv and rtl
+checks and the project's own equivalence prove the netlists against the present RTL.
+The outline that 46% gives is the one in use: a 2,960 x
 2,760 um die with a 1,000 x 800 um notch at the northeast corner, whose inner corner is
 at (1,960, 1,960) um, and a core 10 um inside every edge. The specification's limits
 carry it as goals on die area, width and height.
 
-Releases 3.0 and 4.0 change no RTL. The 80 MHz grade closed by synthesis, placement and
-repair at 12.5 ns alone (run 32), the derivative by its floorplan (run 34), and the RTL
-proofs and sign-off's equivalence checks hold as they did for release 2.1.
+Releases 3.0 and 4.0 changed no RTL. The 80 MHz grade closed by synthesis, placement and
+repair at 12.5 ns alone (run 32), and the derivative by its floorplan (run 34). Release
+5.0's RTL closed both grades on all three layouts with the same flow, after two fixes to
+its stages: the antenna stage's further rounds of diodes (run 36) and a root buffer at
+the clock pin where the tree step added none (run 37).
 
 ## What is closed and what is open
 
@@ -236,10 +266,15 @@ Closed:
   and in CI, and on each revision's final netlist at gate level (review row C3).
 - Workload power 29% below release 1.3 in both revisions, by clock gates whose enables
   are the load conditions (runs 27 to 29), and the gated RTL proved equal to release
-  1.3's, unit by unit with every register paired (`make equiv-rtl13`, run 30).
-- Every branch that a functional input can reach in the sign-off runs is reached, and
-  each hold arm of a gated register group is proved unreachable (`make
-  check-gated-branches`); branch coverage 99.3% (review row R34).
+  1.3's, unit by unit with every register paired (`make equiv-rtl13`, run 30), for the
+  six units that the mends of release 5.0 left unchanged.
+- The eight defects that a self-checking run against the specification found at the
+  ports, each mended where its cause lay and each with a bench test that fails on
+  release 2.1's RTL at both periods in both simulators and passes on the mended RTL
+  (run 36). Each block is checked against the lap and burst that the output side
+  computes for its beat.
+- Each hold arm of a gated register group that `make check-gated-branches` lists is
+  proved unreachable (review row R34).
 - A long hold of the last beats while a read waits: run held_responses holds back the
   last beat of every burst for 600 cycles at the tag limit and checks each WLAST against
   the write bound grown by the wait on its bank (row C9, R37).
@@ -256,32 +291,34 @@ Closed:
   budgets, and the next grade analysed on the final layouts (runs 32 and 33).
 - The aligner's entry indices proved below the arrays' size whenever a write takes place
   or a read's value is stored (`make check-align-index`, row R42).
-- Core clock tree at 3.503 ns mean insertion and a 0.328 ns window at ss, over register,
-  spare flop and SRAM clock pins, with the 1,714 gate copies given apart and every
-  register clock pin under 150 ps of slew at tt (runs 32 and 33); the derivative's at
-  3.494 ns and 0.443 ns (run 34).
+- Core clock tree at 3.493 ns mean insertion and a 0.319 ns window at ss, over register,
+  spare flop and SRAM clock pins, with the 1,819 gate copies given apart and every
+  register clock pin under 150 ps of slew at tt; the derivative's at 3.511 ns and 0.401
+  ns (run 37).
 - The root delay stage reads the routed mean as the tree check does, by running the
-  check, and aims at 3.5 ns on every layout: the stage and the check agree to 0.001 ns
-  on the base (3.503 ns) and the derivative (3.494 ns) (review row R46).
+  check, and aims at 3.5 ns on every layout, adding a root buffer at the clock pin
+  where the tree step added none: the stage and the check agree on the base (3.493 ns)
+  and the derivative (3.511 ns) (review row R46, run 37).
 - The rectangular derivative at both grades: its own floorplan, pins and macro
   placement from the data flow, reviewed before placement (rows D1 to D5), closed at
-  placement and global route (rows D6 and D7, run 34), with the project's own checks
-  and SIGNOFF PASS at both grades, lock and record included, and the whole `--release`
-  runs (run 35).
+  placement and global route (rows D6 and D7, run 34), with the project's own checks,
+  all but its utilization since release 5.0 (under Open), and SIGNOFF PASS at both
+  grades, lock and record included (runs 35 and 37), and the whole `--release` runs on
+  release 4.0's layout (run 35).
 - The read band's west mouth: no gcell edge over the routing reserve there in either
-  revision, routed again from scratch (review row R23).
+  revision, routed again from scratch (review row R23, run 37; revision B's one edge of
+  release 3.0 is gone).
 - A pool of 60 spare clusters in both revisions (900 cells), placed with the design,
   reset, clocked by the core tree and in the scan chains, listed with the views, all
   free.
 - Every layout from one `make signoff` on a clean checkout beside the locked copies,
-  with the project's own checks on each, all six configurations SIGNOFF PASS with the
-  lock check (run 35), and the whole `--release` runs of the derivative's two
-  configurations (run 35) and of the revisions' 80 MHz ones (run 33) on the same
-  layouts.
-- Revision B as a scripted ECO on the base's routed database: pins moved in order to the
-  south edge's east half, the R channel's cone decomposed on the tag release (33 bank
-  timer bits at 80 MHz), setup repaired on extracted wires, clock tree unchanged and logic proved
-  equal.
+  finished by hand after it stopped at the gate-level deposit list, with the project's
+  own checks on each, and all six configurations SIGNOFF PASS with the lock and record
+  checks (run 37).
+- Revision B as a scripted ECO on the base's routed database, made again on release
+  5.0's base by the same scripts: pins moved in order to the south edge's east half, the
+  R channel's cone decomposed on the tag release (43 bank timer bits), setup repaired on
+  extracted wires, clock tree unchanged and logic proved equal.
 - The Liberty models of both revisions agree with flat timing at every port bit and
   corner within 10 ps at both grades, used with the model constraints that the views
   ship.
@@ -299,34 +336,59 @@ Closed:
 
 Open:
 
+- The derivative misses the 46% utilization target with release 5.0's RTL: 46.61% at
+  placement and 46.82% final, over the floorplan check's ceiling of 46.5%. The mends add
+  about 0.07 mm2 of cells, mostly the segment FIFO's sixteen records that a READ_LEAD of
+  4,095 beats needs, and the 2,400 x 3,040 um outline that the specification fixes for
+  the derivative stays inside the band only up to about 0.606 mm2 of cells; the
+  present content would need a die of about 3,060 um. The miss stands in
+  `signoff/pending`, and the floorplan check prints it as OPEN (it fails if the listed
+  check passes). The derivative is therefore not signed off on this target. The base
+  gives 46.35%.
+
 - Sign-off's frozen logic item admits only sizes, buffers, inverter pairs, cloned gates
   and pin swaps. Revision B lists the 33 bank timer bits behind its decomposition under
-  its frozen exceptions (`u_sched.bank_timer*`); their next state is proved by sign-off's
-  equiv and rtl checks and by `make equiv-revb`, not by the frozen check (review row
-  R6). The set follows the timing of each base, so the exceptions follow the ECO's
+  its frozen exceptions (`u_sched.bank_timer*`, 43 bits on release 5.0's base); their
+  next state is proved by sign-off's equiv and rtl checks and by `make equiv-revb`, not by
+  the frozen check (review row R6). The set follows the timing of each base, so the exceptions follow the ECO's
   `decompose_registers.txt`, and an exception that matches no change fails.
 - Revision B's worst ends are still the R channel's. The tag busy bits keep their cone,
   because the R channel reaches them around the tag release too.
 - Sign-off's structure check does not list the spare cells as constant outputs or
   unread inputs, so the configurations name none under `[[allow]]`.
-- One mutant survives sign-off's draw: `u_align.capture_valid` never reset (mutant 27).
-  In the cycle after a core reset asserts it writes a stray row into an aligner entry,
-  and a search run found that row at `m_axis_tdata` one cycle while `m_axis_tvalid` was
+- Two mutants survive sign-off's draw. `u_align.capture_valid` never reset (mutant 29)
+  writes a stray row into an aligner entry in the cycle after a core reset asserts, and
+  a search run found that row at `m_axis_tdata` one cycle while `m_axis_tvalid` was
   low, with no valid beat, status bit or register read different (run 30; that search
-  run was built outside the repository and is not kept). The
-  specification leaves the data undefined then, so no check drawn from it can catch the
-  mutant, and no proof that no port shows it exists. It stays a listed miss: `make
-  sim-bench-cases` fails on `tests/cases/capture_valid_no_reset.patch`, and CI runs the
-  other cases (review row R36; row C5's reason does not hold for this flop).
-- Branch coverage leaves three branches: `rtl/mseq_sched.sv:296` and
-  `rtl/mseq_stepper.sv:87` are proved unreachable but can't be left out, because
+  run was built outside the repository and is not kept). The specification leaves the
+  data undefined then, so no check drawn from it can catch the mutant, and no proof that
+  no port shows it exists. It stays a listed miss: `make sim-bench-cases` fails on
+  `tests/cases/capture_valid_no_reset.patch`, and CI runs the other cases (review row
+  R36). The output side's low mark made valid on a beat that is not running (mutant 6)
+  changes no port: that stepper's first beat after any reset never runs, and until its
+  first application the low mark is 0, where the window and the discard read the same
+  either way. A bounded induction over the stepper and the scheduler, run outside the
+  repository under those conditions, found no difference; that the trajectory unit
+  meets them rests on reasoning (run 36).
+- Branch coverage leaves seven branches. `rtl/mseq_sched.sv:317` and
+  `rtl/mseq_stepper.sv:94` are proved unreachable but can't be left out, because
   sign-off matches an exclusion by the line's text and the same text stands on a covered
-  line; `rtl/mseq_traj.sv:103` needs a burst count past 2^47, which only burst_wrap
-  reaches by presetting the counts, outside sign-off's runs.
+  line. `rtl/mseq_traj.sv:110` needs a burst count past 2^47, which only burst_wrap
+  reaches by presetting the counts, outside sign-off's runs. `rtl/mseq_traj.sv:568` and
+  `rtl/mseq_stepper.sv:190` need a FIFO record or a falling delay at one ring or more,
+  and `rtl/mseq_stepper.sv:174` a delay that wraps the 24-bit burst field, all above
+  the maximum delay, and `rtl/mseq_stepper.sv:414` a gap without positions across more
+  than 16 applications (4,352 beats or more); no run makes these. Sign-off's runs reach
+  98.9% of the lines and 98.5% of the branches.
 - held_responses, which reaches the AR-wait check and holds the last beats back, runs
   outside design.json, which allows twelve runs, so sign-off's mutant and coverage
   checks don't use it; CI runs it with its bad design cases, and `make signoff` on both
   final netlists.
+- The six units that the mends of release 5.0 changed (top, traj, stepper, sched, rob,
+  align) are proved against their own synthesis only: their function differs from
+  release 1.3's, and an ungated golden side of them does not exist, because the
+  segment FIFO's records, for one, load only through their clock gates. The bench and
+  sign-off's equivalence checks of the netlists stand for them.
 - The proof of release 1.3's RTL is split by unit, because a single job on the whole
   design did not decide, and both releases are read with a read past the end of an
   array given 0 (row R41). `make check-align-index` proves that no such read is stored
@@ -350,28 +412,24 @@ Open:
 - Sign-off assigns each pin to the nearest edge of the die's bounding box, so revision
   B's frozen comparison with the base excepts `ddr_arlen[3]`, which only loses a moved
   neighbour in that order; the project's pin check holds every pin in place.
-- Revision B's layout, with every net routed again from scratch (`make congestion`),
-  has one gcell edge at the read band's west mouth one track over the routing reserve,
-  on nets of the ECO's decomposed tag release cone (33 bank timer bits at 80 MHz, 6 at
-  75 MHz in release 2.1). Release 2.0 held that mouth at none, and the base still does.
-  The layout as routed passes sign-off's routing, DRC and LVS checks. No layout was
-  changed for it, because it showed only in run 33.
 - The derivative's layout, with every net routed again from scratch (`make
-  congestion`), has 36 gcell edges over the routing reserve (43 tracks), none in the
-  north band where both AXI data buses enter: 4 in the read band, 1 at its west mouth,
-  the rest west of ROB2 and where the channel between ROB2 and ROB3 meets the read
-  band, one or two tracks each. The layout as routed passes sign-off's routing, DRC and
-  LVS checks, and the specification's target for the derivative names only the AXI
-  bands, so no further layout was built for them.
+  congestion`), has 5 gcell edges over the routing reserve (7 tracks), none in the north
+  band where both AXI data buses enter: 4 at the read band's west mouth and 1 elsewhere,
+  one or two tracks each. The layout as routed passes sign-off's routing, DRC and LVS
+  checks, and the specification's target for the derivative names only the AXI bands,
+  so no further layout was built for them.
 - The four-state reset check runs on the synthesized netlist, which the derivative
   shares with the revisions; the derivative's final netlist runs every bench run in the
   four-state simulator and Verilator.
+- The stepped delay's ring index is kept for every delay, but a delay stepped down past
+  0 bursts takes the ring index of burst -1 rather than of 2^24 - 1, and a gap that such
+  a wrap opens is not marked for the discard. Both need a negative delay, which the
+  specification does not allow.
 - The root delay stage now reads the mean by running the tree check in an open timer on
   a DEF of its session, which doubles the routing stage's time (about 1.2 min more). The
   cause of the router's extraction offset on the clock nets is measured, not removed.
-- `signoff run --release` was not run on the base's and revision B's configurations in
-  this release. Their layouts are release 3.0's, byte for byte, and the 80 MHz ones
-  passed `--release` in run 33; the 75 MHz ones have not been run with it.
+- `signoff run --release` was not run on release 5.0's layouts; its sign-off runs are
+  the whole runs of `make signoff` (run 37).
 - Sign-off's timing reports keep five paths of each path group, so the committed
   excerpts add the worst ten setup ends timed again from sign-off's parasitics by the
   project's script (row R44).
@@ -384,8 +442,9 @@ The test command, which CI runs:
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the bench at 12.5
 ns, the bench's runs through the wraps of the timeline and of the burst counts and with
-held responses, the proofs of release 1.3's RTL against the present RTL, of the gated
-hold arms and of the aligner's entry indices, synthesis and the placements of the base
+held responses, the unit proofs (every unit against its synthesis, and the six that
+the mends left unchanged against release 1.3's RTL), the proofs of the gated hold arms
+and of the aligner's entry indices, synthesis and the placements of the base
 and the derivative side by side, the floorplan check of each and the derivative's pin
 check, equivalence of the base's placed netlist with the RTL, the scan shift and reset
 checks, sign-off's early check on each placed design, side by side, the bad design cases that the bench catches, and the bad cases of the
