@@ -156,4 +156,10 @@ CI (``.ci/run``, clean clone of 1bfc038, empty HOME) passed in 26 min 8 s, side 
 with this run's layouts and checks. The commits after it change no target that CI runs:
 the deposit list of the gate-level runs, ``signoff/pending``'s wording and documents.
 
+The worst 10 setup and 5 hold paths of each sign-off run, with the worst 10 setup ends
+timed again from sign-off's parasitics, are in ``runs/37_signoff_paths.md``. Every
+Revision B's and the derivative's worst setup paths run from the R channel's
+``ddr_rid`` into a bank timer of ``u_sched``; the base's from the register port into
+``u_regs`` (``cfg_clk`` to ``core_clk``).
+
 ``signoff run --release`` was not run on these layouts.
