@@ -60,7 +60,8 @@ Final DEF md5: base 53f2e6a5beecd84cbcf84b24c05bcae2, revision B
 3e8c2f61599d23d31b53a3f77011a64b, derivative 820eeff98fd9439f183fe0b44cfd7e02, the same
 as the layouts on which every configuration's figures were recorded with `--record`
 (run 36's trial layouts for the base and revision B, and the derivative built again with
-the root delay fix). The layouts, views and own checks took about 70 minutes, the gate-level runs 43 minutes and the six sign-off runs, beside them, 99 minutes. CI (`.ci/run`, clean clone of 1bfc038, empty HOME) passed in 26 min 8 s; the commits after it change no target that CI runs. `signoff/pending` holds one row, the derivative's
+the root delay fix). Every figure in this README is run 37's unless it names another
+run; the sign-off path excerpts are in [runs/37_signoff_paths.md](runs/37_signoff_paths.md). The layouts, views and own checks took about 70 minutes, the gate-level runs 43 minutes and the six sign-off runs, beside them, 99 minutes. CI (`.ci/run`, clean clone of 1bfc038, empty HOME) passed in 26 min 8 s; the commits after it change no target that CI runs. `signoff/pending` holds one row, the derivative's
 utilization, which the project's floorplan check measures (under Open).
 
 No ECO or metal-change script fell out of use: revision B is made again by its own
@@ -194,10 +195,12 @@ notched core, as the plan defines it, and the derivative's rectangular core.
 
 ## The next grade
 
-We timed both final layouts at 83.3 MHz (12.0 ns), with every `core_clk` budget at the
-same share of the cycle as at 75 MHz, at ss with sign-off's parasitics (`make
+We timed release 3.0's final layouts at 83.3 MHz (12.0 ns), with every `core_clk` budget
+at the same share of the cycle as at 75 MHz, at ss with sign-off's parasitics (`make
 grade-analysis`, run 33; the tables are in [runs/33_grade_next.md](runs/33_grade_next.md)).
-No layout was built for it, and the derivative was not timed at it.
+No layout was built for it, the derivative was not timed at it, and the analysis was
+not run again on release 5.0's layouts, whose 80 MHz slacks differ (+0.750 ns base,
++0.228 ns revision B).
 
 | | Base | Revision B |
 |---|---|---|
@@ -347,7 +350,7 @@ Open:
   gives 46.35%.
 
 - Sign-off's frozen logic item admits only sizes, buffers, inverter pairs, cloned gates
-  and pin swaps. Revision B lists the 33 bank timer bits behind its decomposition under
+  and pin swaps. Revision B lists the bank timer bits behind its decomposition under
   its frozen exceptions (`u_sched.bank_timer*`, 43 bits on release 5.0's base); their
   next state is proved by sign-off's equiv and rtl checks and by `make equiv-revb`, not by
   the frozen check (review row R6). The set follows the timing of each base, so the exceptions follow the ECO's
