@@ -236,7 +236,7 @@ $(POWER_CASE_DIR)/power_row_bad.pass: tests/cases/power_row_bad.sed tests/cases/
 # that the gate cell passes is proved apart, with the equivalence check.
 GATED_DIR := $(BUILD)/gated_branches
 GATED_BRANCHES := rtl/mseq_cfg_port.sv:80 rtl/mseq_compress.sv:116 rtl/mseq_regs.sv:186 rtl/mseq_regs.sv:194 \
-  rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:317 rtl/mseq_sched.sv:368 rtl/mseq_stepper.sv:85 rtl/mseq_stepper.sv:94 \
+  rtl/mseq_regs.sv:254 rtl/mseq_sched.sv:335 rtl/mseq_sched.sv:386 rtl/mseq_stepper.sv:85 rtl/mseq_stepper.sv:94 \
   rtl/mseq_stepper.sv:364 rtl/mseq_wstage.sv:98 rtl/mseq_wstage.sv:108 rtl/mseq_wstage.sv:138 rtl/mseq_wstage.sv:155 \
   rtl/mseq_wstage.sv:249 rtl/mseq_traj.sv:363 rtl/mseq_traj.sv:566
 GATED_CASE := tests/cases/gated_branch_narrowed.patch

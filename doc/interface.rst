@@ -621,10 +621,8 @@ the port is the request sequence less dropped and discarded requests.
 
 A request counts as passed once a later request has been made and the output-side stepper
 has gone beyond its last beat. A queued request that is passed is discarded without an AR
-no later than the fourth cycle after the tick at which it came to count as passed. Where
-the request after it was dropped, it is discarded once the output-side stepper makes its
-next request. The newest request is never discarded, because a later beat can still use
-it.
+no later than the fourth cycle after the tick at which it came to count as passed. The
+newest request is never discarded, because a later beat can still use it.
 
 Compressed block and DRAM layout
 --------------------------------

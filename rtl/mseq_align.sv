@@ -145,7 +145,9 @@ module mseq_align
   // that its first block would take, so that entries are released as for a
   // ready beat, and the next beat that finds the burst closed orders the block
   // under that ticket. Where the ticket is a new one, the last block can serve
-  // no later beat, because a request after its own has been made.
+  // no later beat, because a request after its own has been made. Such a beat
+  // also drops the last block, because its key holds the request number modulo
+  // 64, which comes round again during a long stretch of late beats.
   logic       last_known;
   logic [8:0] last_key;
   logic [3:0] last_ticket;
@@ -174,8 +176,8 @@ module mseq_align
       last_known <= 1'b0;
     end else if (decide_valid) begin
       decided_request <= decide_request;
+      last_known <= decide_ready;
       if (decide_ready) begin
-        last_known <= 1'b1;
         if (needs_second) begin
           last_key <= {second_request, second_block};
           last_ticket <= second_ticket;

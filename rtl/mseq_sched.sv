@@ -66,6 +66,7 @@ module mseq_sched
 
   typedef struct packed {
     read_t       read;
+    logic        after_drop;   // the request before it was dropped
     logic        gap;
     logic [5:0]  gap_start;
   } request_t;
@@ -89,6 +90,9 @@ module mseq_sched
   logic        queue_pop;
   logic        read_issue;
   logic        discard;
+  logic        drop_pending;
+  logic        drop_gap;
+  logic [5:0]  drop_gap_start;
 
   // A queued burst lies within 2^46 bursts of the write-completed count. Where
   // bit 47 of the two differs, they straddle 2^47 or the wrap of the count,
@@ -100,8 +104,9 @@ module mseq_sched
   assign incoming.read.number = request_number;
   assign incoming.read.burst = request_burst;
   assign incoming.read.ring_index = request_ring_index;
-  assign incoming.gap = request_gap;
-  assign incoming.gap_start = request_gap_start;
+  assign incoming.after_drop = drop_pending;
+  assign incoming.gap = drop_pending ? drop_gap : request_gap;
+  assign incoming.gap_start = drop_pending ? drop_gap_start : request_gap_start;
 
   always_comb begin
     queue_oldest = queue[0];
@@ -132,8 +137,18 @@ module mseq_sched
       head_valid <= 1'b0;
       head_written <= 1'b0;
       request_drop <= 1'b0;
+      drop_pending <= 1'b0;
+      drop_gap <= 1'b0;
+      drop_gap_start <= '0;
     end else begin
       request_drop <= request_valid && queue_full;
+      if (request_valid && queue_full && !drop_pending) begin
+        drop_pending <= 1'b1;
+        drop_gap <= request_gap;
+        drop_gap_start <= request_gap_start;
+      end else if (request_take) begin
+        drop_pending <= 1'b0;
+      end
       if (queue_push) begin
         queue_write <= queue_write == 5'(QUEUE_DEPTH - 1) ? 5'd0 : queue_write + 5'd1;
       end
@@ -184,6 +199,9 @@ module mseq_sched
   // finds the segment that opened the gap applied on the output side. The
   // check reads the entry behind the head, or the request on its way there,
   // and is registered, so it holds for one head only.
+  // Where the next request was dropped, the first request taken after it
+  // carries the dropped one's gap fields in place of its own, which no queued
+  // request needs. Until then they wait in the drop registers.
   logic [15:0] low_distance;
   logic [5:0]  gap_distance;
   logic        head_passed;
@@ -196,8 +214,8 @@ module mseq_sched
     if (!rst_n) begin
       head_passed <= 1'b0;
     end else begin
-      head_passed <= !head_load && (!queue_empty || request_take) && candidate.gap && !gap_distance[5]
-                     && candidate.read.number == head.number + 16'd1;
+      head_passed <= !head_load && (!queue_empty || request_take || drop_pending) && candidate.gap
+                     && !gap_distance[5] && (candidate.after_drop || candidate.read.number == head.number + 16'd1);
     end
   end
 
