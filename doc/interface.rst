@@ -733,7 +733,9 @@ request and k counts the tag's beats. A burst closes at RLAST whatever its beat 
 
 A slot is free again once the output has passed the last beat that uses its request and
 the burst has closed. It is free for issue no later than the cycle after the tick that
-pops that beat (the tick of the last beat + 16). A burst that the output abandoned keeps
+pops that beat (the tick of the last beat + 16), or, where beats without a position follow
+that beat, no later than the later of that cycle and the ninth cycle after the tick of the
+first beat after them that has a position. A burst that the output abandoned keeps
 its slot until its RLAST, so its late beats never land in a reused slot.
 
 Issue
@@ -836,9 +838,10 @@ Full rate means that every beat with a position leaves valid. Three limits apply
   request n and the first beat of request n + 32 lie at least 744 beats on a steady
   trajectory (738 at the largest falling rate). Each segment boundary within those 32
   requests can take 48 beats of that, because a jump makes up to two extra requests. The
-  slot of request n is free for issue in the cycle after its last beat is popped, 16
-  ticks after that beat's descriptor. The AR handshake follows one cycle later at the
-  earliest, the bank window can add BANK_BUSY, and the burst must close two cycles before
+  slot of request n is free for issue in the cycle after its last beat is popped (where
+  beats without a position follow it, nine cycles after the tick of the first beat with a
+  position, if that is later), 16 ticks after that beat's descriptor. The AR handshake
+  follows one cycle later at the earliest, the bank window can add BANK_BUSY, and the burst must close two cycles before
   the tick of its first beat. This gives λ <= 718 - 48k - BANK_BUSY, with k boundaries that jump within 744 beats.
 
 A jump also puts its two extra reads on the tags. The tags clear them before the next
