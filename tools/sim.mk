@@ -42,6 +42,11 @@ RUN_tag_shortfall := +test=tag_shortfall +seed=16
 HELD_RUN_NAMES := held_responses
 RUN_held_responses := +test=held_responses +seed=17
 
+# Two cases that also run inside limit_jumps and register, alone for a quick
+# look in either simulator, e.g. make build/sim/poppy/late_stretch.pass.
+RUN_late_stretch := +test=late_stretch +seed=1
+RUN_drop_discard := +test=drop_discard +seed=1
+
 WRAP_RUN_NAMES := timeline_wrap burst_wrap
 RUN_timeline_wrap := +test=timeline_wrap +seed=13
 RUN_burst_wrap := +test=burst_wrap +seed=14
