@@ -2,8 +2,8 @@
 # The root buffers were chosen on placement estimates, and routing with the
 # repair of the routed tree moved the mean by 0.07 to 0.26 ns. The mean is
 # measured again on the extracted wires, and the root is given whichever
-# change lands nearest the target: the last root buffer resized, or one whole
-# buffer more, sized. The root nets are short, so each change is priced by its
+# change lands nearest the target: the last two root buffers resized, one
+# whole buffer more, sized, or, over the target, one buffer fewer. The root nets are short, so each change is priced by its
 # difference on placement estimates, and only the nets that it touches are
 # routed again.
 set ::root_cells {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
@@ -154,6 +154,28 @@ if {![llength $buffers]} {
       lappend changed $added
     } else {
       remove_buffers [list [$added getName]]
+    }
+  } elseif {[lindex $kept 2] > 0.02 && $::routed_mean > $::root_target && [llength $buffers] > 1} {
+    # The repair of the routed tree can also overshoot, where it delays the
+    # early sinks over several rounds. The last root buffer is then taken out,
+    # and the one that fed it drives the tree's root.
+    set removed [lindex $buffers end]
+    set removed_cell [lindex $originals end]
+    set buffers [lrange $buffers 0 end-1]
+    set originals [lrange $originals 0 end-1]
+    remove_buffers [list [$removed getName]]
+    set shrunk [best_pair $buffers]
+    utl::info FLW 939 [format "core_clk root: %.3f ns from the target with the buffers resized, %.3f ns with one fewer" \
+      [lindex $kept 2] [lindex $shrunk 2]]
+    lappend changed [lindex $buffers end]
+    if {[lindex $shrunk 2] < [lindex $kept 2]} {
+      set chosen $buffers
+      set pair $shrunk
+    } else {
+      set added [[ord::get_db_block] findInst [get_full_name [add_root_buffer [regsub {^sky130_fd_sc_hd__} $removed_cell {}]]]]
+      set chosen [concat $buffers [list $added]]
+      set pair [best_pair $chosen]
+      lappend changed $added
     }
   }
   apply_pair $chosen $pair
