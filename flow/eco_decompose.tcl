@@ -384,8 +384,14 @@ foreach name [lreverse $order] {
 }
 utl::info FLW 954 "$removed gates of the old cone removed"
 
+# The copies start on their originals, which stand packed around the bank
+# timers at the read band's west mouth, so the added cells are padded while
+# they are legalized, to spread their wires over more routing tracks.
 set changes [cell_changes $before]
+set added_cells [get_cells [dict get $changes added]]
+set_placement_padding -instances $added_cells -left 2 -right 2
 legalize_changed $changes
+set_placement_padding -instances $added_cells -left 0 -right 0
 set changes [cell_changes $before]
 report_changes decompose $changes
 write_changes $reports/decompose_cells.txt $changes
