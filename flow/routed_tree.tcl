@@ -9,5 +9,6 @@ repair_clock_tree -max_skew 0.1 -judge_by skew -rounds 6 \
   -extract_args "-ext_model_file $::env(SLOW_RC_RULES)"
 set ::root_route_args [expr {[info exists ::all_args] ? $::all_args : {}}]
 source [file join [file dirname [info script]] root_delay.tcl]
+source [file join [file dirname [info script]] slew_fix.tcl]
 source [file join [file dirname [info script]] antenna_fix.tcl]
 detailed_route -check_only
