@@ -5,7 +5,7 @@
 # limit, where the flow's own check found no pin over. The routed design is
 # read by the open timer, and each net with a pin over the limit gets a
 # buffer halfway between its driver and that pin, and is routed again.
-set block [ord::get_db_block]
+set ::block [ord::get_db_block]
 set ::slew_settings [list SLEW_LEFS=[join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] " "] \
   SLEW_LIBERTY=[join $::env(SLOW_LIB_FILES) " "] SLEW_SDC=$::env(MSEQ_SDC) SLEW_RC_RULES=$::env(SLOW_RC_RULES) \
   SLEW_LIMIT=0.75]
@@ -62,13 +62,13 @@ while {[llength $pins] && $round < 2} {
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
       -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
       -buffer_name slew_fix_$count -net_name slew_fix_net_$count]
-    lappend added [$block findInst [get_full_name $buffer]]
+    lappend added [$::block findInst [get_full_name $buffer]]
     incr count
   }
 
   # Only the new buffers move, onto the nearest free sites outside the macros.
   set locked {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} { $inst setPlacementStatus LOCKED; lappend locked $inst }
   }
   detailed_placement -max_displacement {400 100}
