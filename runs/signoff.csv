@@ -40,7 +40,7 @@ mseq-rect,bench_in_samples_per_cycle,4
 mseq-rect,bench_out_samples_per_cycle,4
 mseq-rect,bench_window_end_ns,55902.8
 mseq-rect,bench_window_start_ns,15900.8
-mseq-rect,cell_area_um2,630363
+mseq-rect,cell_area_um2,630378
 mseq-rect,core_area_um2,7.17796e+06
 mseq-rect,die_area_um2,7.296e+06
 mseq-rect,excepted_endpoints,856
@@ -48,17 +48,17 @@ mseq-rect,exceptions,15
 mseq-rect,hold_slack_ns,0.099278
 mseq-rect,max_delays_ns,13.333
 mseq-rect,period_ns,13.333
-mseq-rect,power_mw,115.637
+mseq-rect,power_mw,115.639
 mseq-rect,setup_slack_ns,0.452751
 mseq-rect,synth_cells,34080
 mseq-rect,timed_endpoints,75554
-mseq-rect,wire_length_um,3.39502e+06
+mseq-rect,wire_length_um,3.3944e+06
 mseq-rect-80,bench_cycles,4414
 mseq-rect-80,bench_in_samples_per_cycle,4
 mseq-rect-80,bench_out_samples_per_cycle,4
 mseq-rect-80,bench_window_end_ns,52681.2
 mseq-rect-80,bench_window_start_ns,15181.2
-mseq-rect-80,cell_area_um2,630363
+mseq-rect-80,cell_area_um2,630378
 mseq-rect-80,core_area_um2,7.17796e+06
 mseq-rect-80,die_area_um2,7.296e+06
 mseq-rect-80,excepted_endpoints,856
@@ -66,11 +66,11 @@ mseq-rect-80,exceptions,15
 mseq-rect-80,hold_slack_ns,0.099278
 mseq-rect-80,max_delays_ns,12.5
 mseq-rect-80,period_ns,12.5
-mseq-rect-80,power_mw,120.131
+mseq-rect-80,power_mw,120.133
 mseq-rect-80,setup_slack_ns,0.07575
 mseq-rect-80,synth_cells,34080
 mseq-rect-80,timed_endpoints,75554
-mseq-rect-80,wire_length_um,3.39502e+06
+mseq-rect-80,wire_length_um,3.3944e+06
 mseq-revb,bench_cycles,4392
 mseq-revb,bench_in_samples_per_cycle,4
 mseq-revb,bench_out_samples_per_cycle,4
