@@ -629,3 +629,23 @@ without taps and macros.
      - 0 (sign-off)
      - 0.630
      - 46.61% placed, 46.82% final (missed)
+   * - `38 <38_release_5_1.rst>`_ release run, base and revision B
+     - f998cf4 (5e88244 at sign-off)
+     - sign-off at both grades
+     - +1.305, +0.607 at 13.333 ns; +0.472, +0.230 at 12.5 ns
+     - 0
+     - +0.113
+     - 3 and 2 edges routed again, 0 at the west mouth
+     - 0 (sign-off)
+     - 0.630, 0.633
+     - 46.40%
+   * - `38 <38_release_5_1.rst>`_ release run, derivative
+     - f998cf4 (5e88244 at sign-off)
+     - sign-off at both grades; utilization missed (own check, listed)
+     - +0.453 at 13.333 ns; +0.076 at 12.5 ns
+     - 0
+     - +0.099
+     - 7 edges routed again, none in the north band
+     - 0 (sign-off)
+     - 0.630
+     - 46.84% final (missed)
