@@ -97,7 +97,7 @@ straps, which also drop onto the SRAMs' met4 rings. Signals use met1 to met4 onl
 
 Fed at all its met5 pin shapes, the block's own static drop on the sign-off workload is
 0.039% (0.70 mV) on the worse rail in both revisions at 75 MHz and 0.040% (0.72 mV) at 80
-MHz (run 37), against the specification's 3% per rail. That is the block's share
+MHz (run 38), against the specification's 3% per rail. That is the block's share
 only: the chip grid's drop adds to it, so the chip can spend nearly all of the 3% above
 the block. The SRAMs are taken at 5 mW each, as the specification's limits take them.
 
@@ -107,7 +107,7 @@ Power on the workload
 Sign-off simulates the bench run workload (full rate both ways, 4 samples per cycle) on
 the final netlist with its parasitics at tt_025C_1v80. From release 2.0 on most
 register groups and every SRAM port have their own clock gate, which took a third off
-the block's power. Figures in mW, from sign-off's power table (run 37):
+the block's power. Figures in mW, from sign-off's power table (run 38):
 
 .. list-table::
    :header-rows: 1
@@ -118,25 +118,25 @@ the block's power. Figures in mW, from sign-off's power table (run 37):
      - Revision B, 75 MHz
      - Revision B, 80 MHz
    * - Flops
-     - 14.4
+     - 14.5
      - 15.4
-     - 14.4
-     - 15.4
+     - 14.5
+     - 15.5
    * - Clock gates
-     - 5.5
-     - 5.9
-     - 5.5
-     - 5.9
+     - 5.8
+     - 6.2
+     - 5.8
+     - 6.2
    * - Clock tree buffers and inverters
-     - 11.4
-     - 12.2
-     - 11.4
-     - 12.2
+     - 11.7
+     - 12.5
+     - 11.7
+     - 12.5
    * - Hold buffers and other logic
-     - 10.4
-     - 11.1
-     - 11.2
-     - 12.0
+     - 10.7
+     - 11.4
+     - 11.5
+     - 12.3
    * - SRAMs, their Liberty (clock pins)
      - 22.4
      - 24.0
@@ -148,10 +148,10 @@ the block's power. Figures in mW, from sign-off's power table (run 37):
      - 50.0
      - 50.0
    * - Total
-     - 114.1
-     - 118.5
-     - 115.0
-     - 119.4
+     - 115.1
+     - 119.5
+     - 115.9
+     - 120.4
 
 The SRAMs' share rests on the kit's typical-only view and the 5 mW figure, so the total
 is an estimate, and sign-off leaves glitch power out. The chip's own estimate should
@@ -189,11 +189,11 @@ same at both grades.
 The top's budgets assume a ``core_clk`` insertion delay of 3.5 ns and a skew of 0.6 ns
 at ss, at both grades. We measure insertion from the ``core_clk`` pin to the register and
 SRAM clock pins on the routed, extracted layout, without derates (``make
-check-clock-tree``). The clock gates, 1,819 copies on ``core_clk`` and 8 on ``cfg_clk``,
+check-clock-tree``). The clock gates, 1,977 copies on ``core_clk`` and 8 on ``cfg_clk``,
 are nodes of the tree and are given apart. The 20 SRAM clock
 pins each sit behind their port's gate. Both revisions have the same tree.
 
-.. list-table:: Core clock tree, measured (base, run 37)
+.. list-table:: Core clock tree, measured (base, run 38)
    :header-rows: 1
 
    * - Corner
@@ -202,24 +202,24 @@ pins each sit behind their port's gate. Both revisions have the same tree.
      - Earliest to latest (ns)
      - Clock gates (ns)
    * - ss_100C_1v60
-     - 3.493
-     - 0.319
-     - 3.363 to 3.682
-     - 2.994 to 3.281
+     - 3.527
+     - 0.322
+     - 3.356 to 3.678
+     - 3.031 to 3.257
    * - tt_025C_1v80
-     - 1.948
-     - 0.206
-     - 1.864 to 2.069
-     - 1.685 to 1.849
+     - 1.919
+     - 0.179
+     - 1.839 to 2.017
+     - 1.661 to 1.794
    * - ff_n40C_1v95
-     - 1.309
-     - 0.128
-     - 1.252 to 1.381
-     - 1.137 to 1.237
+     - 1.274
+     - 0.117
+     - 1.219 to 1.336
+     - 1.110 to 1.196
 
-``cfg_clk`` has a mean insertion of 1.184 ns at ss with a 0.055 ns window. Revision B
-keeps the tree cell for cell; its wires around the moved pins give 3.495 ns and a
-0.320 ns window at ss. The tree check reads the same figures under the 75 MHz, 80 MHz and shift
+``cfg_clk`` has a mean insertion of 1.218 ns at ss with a 0.095 ns window. Revision B
+keeps the tree cell for cell; its wires around the moved pins give 3.528 ns and a
+0.324 ns window at ss. The tree check reads the same figures under the 75 MHz, 80 MHz and shift
 constraints, because insertion does not depend on the period. The chip should assume
 3.5 ns of insertion at ss at either grade. Sign-off holds every register
 clock pin to 150 ps of slew at tt, which the gate copies are sized for.
@@ -293,7 +293,7 @@ edge, and an output is needed that long before the next one. Every budget counts
 the clock edge as it arrives at the block's registers, not from the edge at the block's
 clock pin: the delivered constraints name, with ``-clock`` and ``-reference_pin``, one
 register's clock pin whose arrival is the mean of its clock's registers at every corner
-(in the present views ``u_traj.fifo[891]$_DFF_P_/CLK`` for ``core_clk`` and
+(in the present views ``u_align.entry_data[1064]$_DFF_P_/CLK`` for ``core_clk`` and
 ``u_cfg_port.cfg_write_data[16]$_DFF_P_/CLK`` for ``cfg_clk``, in both revisions and at
 both grades). The ``ddr_`` budget thus already includes the block's insertion delay of
 about 3.5 ns, and the chip's tree is balanced to it. With the 5% derates, setup counts
@@ -339,14 +339,14 @@ clocks run at 25 MHz, and every clock gate is open.
      - Flops
    * - 0 to 6
      - ``core_clk``
-     - 1,824 to 1,832 each (12,789 together, the 120 spare flops included)
+     - 1,828 to 1,838 each (12,828 together, the 120 spare flops included)
    * - 7
      - ``cfg_clk``
      - 79
 
 No chain mixes clocks, and none ends on a synchronizer's first stage. ``scan_out`` is
 driven low in functional mode. The chain lengths are those of the base's final layout
-(run 37); revision B keeps them, and a fix that uses a spare flop does not change them.
+(run 38); revision B keeps them, and a fix that uses a spare flop does not change them.
 
 Spare cells
 -----------
@@ -641,7 +641,7 @@ than 10 ps better than the block anywhere, or has no path where the block has on
 revisions pass at every corner and at both grades, with 1,398 checks each. The table
 gives the worst difference, model slack minus flat slack, over each interface's inputs
 and outputs. A positive figure is a model that reads better than the block, and a
-negative one pessimism. The figures are from run 37's layouts. The two grades give the
+negative one pessimism. The figures are from run 38's layouts. The two grades give the
 same figures to the picosecond, although the flat setup slacks of the 80 MHz grade are
 smaller.
 
@@ -657,47 +657,47 @@ smaller.
    * - Base, ss
      - +0.001 / +0.002
      - +0.001 / +0.001
-     - -0.134 / -0.134
-     - +0.000 / +0.001
-     - +0.001 / +0.001
+     - -0.233 / -0.230
+     - +0.000 / +0.000
+     - +0.000 / +0.000
    * - Base, tt
      - +0.001 / +0.002
-     - +0.001 / +0.001
-     - -0.074 / -0.074
-     - +0.001 / +0.001
+     - +0.001 / +0.002
+     - -0.123 / -0.124
+     - +0.001 / +0.000
      - +0.001 / +0.001
    * - Base, ff
      - +0.001 / +0.001
-     - +0.001 / +0.000
-     - -0.051 / -0.050
      - +0.000 / +0.001
-     - +0.001 / +0.000
+     - -0.082 / -0.081
+     - +0.000 / +0.000
+     - +0.000 / +0.000
    * - Revision B, ss
      - +0.001 / +0.002
      - +0.001 / +0.001
-     - -0.129 / -0.129
-     - +0.000 / +0.001
-     - +0.001 / +0.001
+     - -0.140 / -0.144
+     - +0.000 / +0.000
+     - +0.000 / +0.000
    * - Revision B, tt
      - +0.001 / +0.002
-     - +0.001 / +0.001
-     - -0.073 / -0.075
-     - +0.001 / +0.001
+     - +0.001 / +0.002
+     - -0.075 / -0.077
+     - +0.001 / +0.000
      - +0.001 / +0.001
    * - Revision B, ff
      - +0.001 / +0.001
-     - +0.001 / +0.000
-     - -0.049 / -0.051
      - +0.000 / +0.001
-     - +0.001 / +0.000
+     - -0.049 / -0.051
+     - +0.000 / +0.000
+     - +0.000 / +0.000
 
 Inputs agree with the block to within 3 ps either way, except the bound from
-``scan_en`` into ``cfg_clk``, which the model reads up to 178 ps worse at ss (9 ps at tt
-and 22 ps at ff). Every output reads worse in the model, by up to 0.299 ns at ss, 0.167
-ns at tt and 0.114 ns at ff (``scan_out[3]``, setup), in both revisions and at both
-grades. Flat timing credits the clock path that an output's register shares with the
+``scan_en`` into ``cfg_clk``, which the model reads up to 178 ps worse at ss (31 ps at tt
+and 33 ps at ff). Every output reads worse in the model, by up to 0.299 ns at ss, 0.161
+ns at tt and 0.109 ns at ff (``scan_out[3]`` of revision B), in both revisions and at
+both grades. Flat timing credits the clock path that an output's register shares with the
 reference register. The model has a single clock pin and cannot see that shared path.
-The ``reg_`` outputs, on the short ``cfg_clk`` tree, lose at most 0.073 ns.
+The ``reg_`` outputs, on the short ``cfg_clk`` tree, lose at most 0.076 ns.
 
 Rectangular derivative
 ----------------------
@@ -753,7 +753,7 @@ scan, spares and the models' use holds for it, except where this section differs
      - South edge, from x = 880 um eastward at 8.28 um: ``test_mode``,
        ``scan_in[0:7]``, ``scan_out[0:7]``
 
-.. list-table:: Derivative's core clock tree, measured (run 37)
+.. list-table:: Derivative's core clock tree, measured (run 38)
    :header-rows: 1
 
    * - Corner
@@ -762,30 +762,30 @@ scan, spares and the models' use holds for it, except where this section differs
      - Earliest to latest (ns)
      - Clock gates (ns)
    * - ss_100C_1v60
-     - 3.511
-     - 0.401
-     - 3.326 to 3.727
-     - 2.995 to 3.261
+     - 3.547
+     - 0.351
+     - 3.322 to 3.673
+     - 2.989 to 3.233
    * - tt_025C_1v80
-     - 1.955
-     - 0.203
-     - 1.863 to 2.066
-     - 1.699 to 1.829
+     - 1.939
+     - 0.177
+     - 1.831 to 2.008
+     - 1.661 to 1.784
    * - ff_n40C_1v95
-     - 1.310
-     - 0.131
-     - 1.239 to 1.370
-     - 1.143 to 1.219
+     - 1.288
+     - 0.118
+     - 1.214 to 1.332
+     - 1.110 to 1.196
 
-``cfg_clk`` has a mean insertion of 1.283 ns at ss with a 0.093 ns window. The tree has
-1,935 gate copies on ``core_clk``. The chip should assume 3.5 ns of insertion at ss at
+``cfg_clk`` has a mean insertion of 1.201 ns at ss with a 0.061 ns window. The tree has
+2,001 gate copies on ``core_clk``. The chip should assume 3.5 ns of insertion at ss at
 either grade, as for the revisions.
 
-Sign-off gives the derivative, on the workload at tt, 114.8 mW at 75 MHz and 119.3 mW at
-80 MHz, and a worst setup slack at ss of +0.468 and +0.091 ns (run 37). Its Liberty
+Sign-off gives the derivative, on the workload at tt, 115.6 mW at 75 MHz and 120.1 mW at
+80 MHz, and a worst setup slack at ss of +0.453 and +0.076 ns (run 38). Its Liberty
 models serve both grades, and ``make check-models`` finds no port of either grade more
 than 10 ps better in the model than in flat timing. Its delivered constraints name
-``u_traj.u_issue.delay_rate[15]$_DFF_P_/CLK`` and ``u_cfg_port.reg_rdata[11]$_DFFE_PP0P_/CLK`` as
+``u_sched.queue[1657]$_DFF_P_/CLK`` and ``u_cfg_port.reg_rdata[17]$_DFFE_PP0P_/CLK`` as
 the reference registers.
 
 What is estimated or not signed off

@@ -584,19 +584,26 @@ The tree is built as follows:
   placement estimates.
 - ``clkbuf_8`` cells between the pin and the root bring the mean on the estimates to
   a target below 3.5 ns, where the tree alone falls short of it: 3.22 ns on the base,
-  whose tree alone comes to 2.92 ns at 12.5 ns, and 3.02 ns on the rectangular
+  whose tree alone comes to 2.80 ns at 12.5 ns, and 3.02 ns on the rectangular
   derivative. The last of them takes the size, of five, that lands nearest, which has
   been within 0.06 ns. Every sink gets the same delay, so the window does not change.
-  The derivative's tree alone now comes to 3.10 ns, over its target, so it gets no
+  The derivative's tree alone now comes to 3.07 ns, over its target, so it gets no
   root buffer at this step.
-- Routing and the repair of the tree on the routed wires add 0.07 to 0.31 ns to the
-  mean. So once the routed tree is repaired, the mean is measured again on the
+- Routing and the repair of the tree on the routed wires add 0.07 to 0.49 ns to the
+  mean; the repair raises it most where it keeps several rounds, because it delays the
+  early sinks. So once the routed tree is repaired, the mean is measured again on the
   extracted wires, and the last two root buffers are resized, or one more is added,
-  whichever lands nearest 3.5 ns. A tree without root buffers gets one at the clock
-  pin, sized, where the routed mean falls short. Only the changed buffers' nets are
-  routed again. The stage reads the mean by running the tree check itself, because the
-  router's own extraction read it 0.027 ns low (review row R46): 3.493 ns on the base
-  and 3.511 ns on the derivative.
+  or, over the target, the last one is taken out, whichever lands nearest 3.5 ns. A
+  tree without root buffers gets one at the clock pin, sized, where the routed mean
+  falls short. Only the changed buffers' nets are routed again. The stage reads the
+  mean by running the tree check itself, because the router's own extraction read it
+  0.027 ns low (review row R46): 3.527 ns on the base, with one of its three root
+  buffers taken out, and 3.547 ns on the derivative, whose tree needs none.
+- After the root delay, the routed design is read as sign-off reads slews (the open
+  extractor at ss, the SRAM pins held to the constraints' 0.75 ns), because that
+  extractor reads some long nets heavier than the router's own. A net with a pin over
+  the limit gets a buffer halfway between its driver and that pin and is routed again.
+  The derivative needed one, on a 1.7 mm net to an SRAM data pin.
 
 The clock tree script of the project measures the mean and the window at every corner
 and mode on the routed design, because sign-off's figures leave out macro clock pins.
@@ -1229,7 +1236,9 @@ restarts from there.
        0.6 ns, and the step changes nothing. Otherwise their cone is copied once for each value of the late
        net, with the value propagated, and each input selects between its two copies by
        the late net. The old cone's gates that drive nothing are removed. New cells are
-       legalized around the others and routed globally.
+       legalized around the others with two sites of padding on each side, because the
+       copies start on their originals around the bank timers at the read band's west
+       mouth, and routed globally.
      - ``2_decompose.odb``
    * - Repair
      - Repairs slew, capacitance and the hold ends that miss, by sizing and buffering

@@ -14,35 +14,57 @@ with the DDR controller to the north. Each layout is signed off in two speed gra
 75 MHz, the specification's, and 80 MHz, for the emulator's faster model. Release 2.0
 added clock gates on most register groups and every SRAM port, release 2.1 proved that
 RTL equal to release 1.3's, release 3.0 built both revisions anew at 12.5 ns, release
-4.0 added the derivative, and release 5.0 mends eight defects of the RTL seen at the
-ports and lays all three layouts out again.
+4.0 added the derivative, release 5.0 mended eight defects of the RTL seen at the ports,
+and release 5.1 mends two more and lays all three layouts out again.
 
 <img src="doc/images/mseq_routed.png" alt="Routed layout" width="400">
 
-The routed base (run 37): macros (pink), standard cells (grey), and met3 (green) and
+The routed base (run 38): macros (pink), standard cells (grey), and met3 (green) and
 met4 (red) wires, drawn by `make picture`.
 
-## Release 5.0
+## Release 5.1
 
-Release 5.0 is the commit of this README. It mends eight defects of the RTL that a
-self-checking run against the interface specification found at the ports (run 36), and
-lays every layout out anew from the mended RTL (run 37). One `make signoff` from a clean
-clone of commit d5c8ed6, standing in the project's folder where sign-off's lock check
-finds the locked copies, rebuilt the three layouts from synthesis on, wrote their views
-and ran the project's own checks on each, and stopped at the base's gate-level wrap
-runs: the deposit named the issue stepper's lap, which synthesis now removes. After
-that fix (086d3f0) the rest of its recipe ran by hand in the same clone and build: the
-gate-level runs of the three netlists in order, side by side with the six sign-off runs,
-two at a time. While it ran, the clone was brought forward, each time before the step
-that the commit touches: to 8394f64 (the recorded figures), 636891a (tools notes),
-5f0a0ee (the division groups' hold arms in the gated-branch proof and the coverage
-exclusions), 1bfc038 (the derivative's utilization as a listed miss, below) and 086d3f0.
-None of them changes a layout input. An earlier start, from da83a7c, stopped at the
-derivative's clock tree check (mean insertion 3.404 ns): its tree step had added no
-root buffer, and the root delay stage could only resize one. The stage now adds one at
-the clock pin in that case (d5c8ed6).
+Release 5.1 is the commit of this README. It mends two more defects of the RTL that a
+self-checking run against the interface specification found at the ports, and lays
+every layout out again from the mended RTL (run 38):
 
-| Configuration | `make signoff` (run 37) |
+- After a stretch of late beats (an AR hold, or reads waiting for their writes), the
+  first beat of request n + 64 that started in the same block as the last ready beat
+  left valid with request n's samples. The aligner's last-block key holds the request
+  number modulo 64, and a beat that is not ready now clears it.
+- A queued request that the output had passed across beats without a position was read
+  instead of discarded when the request after it had been dropped. The dropped
+  request's gap fields now travel with the next request taken, so the four-cycle
+  discard bound holds in every case.
+
+Each has a bench test written from the specification (late_stretch in run
+limit_jumps, drop_discard in run register) that fails on release 5.0's RTL at both
+periods in both simulators and passes on the mended RTL. The specification drops the
+sentence that let a passed request with a dropped successor wait, and now gives when
+the slot of the last request before beats without a position is free for issue.
+
+Three flow stages changed with it. The root delay stage can now take the last root
+buffer out where the routed tree overshoots the 3.5 ns target (the base's tree repair
+kept three rounds and reached 3.716 ns). Revision B's decomposition pads its added
+cells while they are legalized, because its copies packed the read band's west mouth
+(12 gcell edges over the routing reserve there, now none). The routing stage reads
+slews as sign-off does and buffers a net with a pin over 0.75 ns, because sign-off
+failed the derivative at both grades on one SRAM data pin (0.855 ns) that the flow's
+own check passed.
+
+The release run went as follows, in a clean clone beside the locked copies with an
+empty build folder. The recipe of `make signoff` ran step by step from commit f998cf4:
+the three layouts, views and own checks, then the gate-level runs and the six sign-off
+runs, two at a time. Three findings stopped it, and each fix was followed by the steps
+that it touches: the base's clock tree check (3.684 ns; root delay fix 8168e80, base
+and derivative routed again), revision B's west mouth in `make congestion` (padding
+93600d3, revision B made again) and the derivative's slew in sign-off (slew stage
+8e0c8b8 and 33d0656, derivative routed again, base unchanged). The aligner index case
+also had to follow two new comment lines (5992845). Every configuration was recorded
+again with `--record` on the final layouts before its sign-off run. The run record
+lists each step and the commit it ran at. No commit after f998cf4 touches the RTL.
+
+| Configuration | Sign-off (run 38) |
 |---|---|
 | `signoff/mseq.toml`, base, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) |
 | `signoff/mseq_revb.toml`, revision B, 75 MHz | SIGNOFF PASS, 31 checks (lock, frozen and record included) |
@@ -51,63 +73,36 @@ the clock pin in that case (d5c8ed6).
 | `signoff/mseq_rect.toml`, derivative, 75 MHz | SIGNOFF PASS, 30 checks (lock and record included) |
 | `signoff/mseq_rect_80.toml`, derivative, 80 MHz | SIGNOFF PASS, 30 checks (lock and record included) |
 
-The base and revision B are signed off at both grades, with every own check passing.
-The derivative passes sign-off at both grades and every own check but one: its
-utilization misses the 46% target (46.82%), so it is not signed off on that target.
-`signoff run --release` was not run on these layouts.
+All six configurations pass sign-off. The base and revision B are signed off at both
+grades, with every own check passing. The derivative passes sign-off at both grades and
+every own check but one: its utilization misses the 46% target (46.84%), so it is not
+signed off on that target. `signoff run --release` was not run on these layouts.
 
-Final DEF md5: base 53f2e6a5beecd84cbcf84b24c05bcae2, revision B
-3e8c2f61599d23d31b53a3f77011a64b, derivative 820eeff98fd9439f183fe0b44cfd7e02, the same
-as the layouts on which every configuration's figures were recorded with `--record`
-(run 36's trial layouts for the base and revision B, and the derivative built again with
-the root delay fix). Every figure in this README is run 37's unless it names another
-run; the sign-off path excerpts are in [runs/37_signoff_paths.md](runs/37_signoff_paths.md). The layouts, views and own checks took about 70 minutes, the gate-level runs 43 minutes and the six sign-off runs, beside them, 99 minutes. CI (`.ci/run`, clean clone of 1bfc038, empty HOME) passed in 26 min 8 s; the commits after it change no target that CI runs. `signoff/pending` holds one row, the derivative's
-utilization, which the project's floorplan check measures (under Open).
+Final DEF md5: base 4d63ca69feb897268a49d98f2641ff66, revision B
+2f12a7bab965070d9fadd4fc6a2c915d, derivative e456d025c86578d6a85f34dbedde1ba0. Every
+figure in this README is run 38's unless it names another run; the sign-off path
+excerpts are in [runs/38_signoff_paths.md](runs/38_signoff_paths.md). CI (`.ci/run`,
+clean clone of 59490cd, empty HOME) passed in 28 min 55 s; the commits after it change
+only documents, pictures and `signoff/pending`'s wording, which no CI target reads.
+`signoff/pending` holds one row, the derivative's utilization, which the project's
+floorplan check measures (under Open).
 
 No ECO or metal-change script fell out of use: revision B is made again by its own
 scripts as the ECO on the new base, and the derivative has no ECO.
 
-Changes since release 4.0 (56f578a), in runs 36 and 37:
-
-- RTL: a slot whose request the output has passed never answers a query, and each block
-  is checked against the lap and burst that the output side computes for the beat; a
-  beat whose blocks are not all ready places no orders; a read issued ahead of the
-  release pointer is no longer marked passed; the segment FIFO holds sixteen
-  applications; a delay of a ring or more is divided into ring index and laps; a stray
-  B response is ignored; a request passed across a gap without positions is discarded
-  within four cycles; and requests 0 to 31 go out before the output side's first
-  request.
-- Bench: a test for each defect (slot_record, boundary_close, early_issue, fifo_lead,
-  stray_b, ring_below, discard_gap, first_window), each after the present test of one of
-  the twelve runs, and two tests for mutants that the mends' new logic left alive
-  (gap_half_rate, newer_lap), each with a bad case in CI.
-- Specification: the rules that a reader had to guess are stated (the cfg reset's
-  repeated access, any beat after the 16th, the SESSION of the check, the port timing of
-  a core reset, admission, the W beats past staging, status events of output beats,
-  TIMELINE, the queue's 32 requests, the AR bound of a waiting read, the WLAST bound),
-  and the mended rules with them (the passed rule and its discard bound, the window
-  across beats without a position, every READ_LEAD from 2 to 4,095, the sixteen-entry
-  FIFO).
-- The antenna stage gives a pin that still reads violated another diode, up to three
-  rounds (the base needed two). The root delay stage adds a root buffer at the clock
-  pin where the tree step added none and the routed mean falls short (the derivative,
-  3.511 ns).
-- `make equiv-rtl13` proves the six units that the mends changed against their own
-  synthesis only; the other six stay proved against release 1.3's RTL. The hold arms of
-  the two new division groups join the gated-branch proof and the coverage exclusions.
-- The derivative's utilization (46.82% final) misses the 46% target on its fixed
-  outline. The floorplan check takes a list of open checks, prints a listed miss as
-  OPEN and fails once it passes; the miss stands in `signoff/pending`.
-
-Release 4.0 stays buildable from commit 56f578a, whose README gives its runs (34 and
-35). Release 3.0 is commit d029faf, release 2.1 e4f8e4a, release 2.0 5bcc57e, release 1.3
-407a5c7, release 1.2 8d4e21d, release 1.1 115c2fb and release 1.0 81fbbf8.
+Release 5.0 (533e156) mended eight defects of the RTL seen at the ports (runs 36 and
+37): the slot record, the boundary close, the early issue, the segment FIFO, the stray
+B, the ring index above the maximum delay, the discard across a gap and the window
+before the first request, each with a bench test. Release 4.0 stays buildable from
+commit 56f578a, whose README gives its runs (34 and 35). Release 3.0 is commit d029faf,
+release 2.1 e4f8e4a, release 2.0 5bcc57e, release 1.3 407a5c7, release 1.2 8d4e21d,
+release 1.1 115c2fb and release 1.0 81fbbf8.
 
 ## The rectangular derivative
 
 <img src="doc/images/mseq_rect_routed.png" alt="Routed derivative" width="400">
 
-The derivative's routed layout (run 37), drawn by `make rect-picture` like the picture
+The derivative's routed layout (run 38), drawn by `make rect-picture` like the picture
 above. The die is 2,400 x 3,040 um. The whole AXI4 master stands on the north edge, the
 sample input on the west edge, the sample output on the south edge's east half and the
 register port, clocks, resets and test pins on its west half. Three columns of macros
@@ -122,28 +117,25 @@ section Rectangular derivative derives the sizes, and runs/34 shows the placemen
 ## Power
 
 Sign-off's power on the workload at tt_025C_1v80, in mW, by class (`make
-power-breakdown` on the recorded sign-off runs of run 37's layouts):
+power-breakdown` on the sign-off runs of run 38's layouts):
 
 | Class | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Derivative, 75 MHz | Derivative, 80 MHz |
 |---|---|---|---|---|---|---|
-| Flops | 14.4 | 15.4 | 14.4 | 15.4 | 14.5 | 15.5 |
-| Clock gates | 5.5 | 5.9 | 5.5 | 5.9 | 5.8 | 6.1 |
-| Clock tree buffers and inverters | 11.4 | 12.2 | 11.4 | 12.2 | 11.3 | 12.1 |
-| Hold buffers and other logic | 10.4 | 11.1 | 11.2 | 12.0 | 10.9 | 11.6 |
+| Flops | 14.5 | 15.4 | 14.5 | 15.5 | 14.5 | 15.5 |
+| Clock gates | 5.8 | 6.2 | 5.8 | 6.2 | 5.9 | 6.3 |
+| Clock tree buffers and inverters | 11.7 | 12.5 | 11.7 | 12.5 | 12.1 | 12.9 |
+| Hold buffers and other logic | 10.7 | 11.4 | 11.5 | 12.3 | 10.8 | 11.5 |
 | SRAMs, their Liberty (clock pins) | 22.4 | 24.0 | 22.4 | 24.0 | 22.4 | 23.9 |
 | SRAMs, the specification's 5 mW each | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 | 50.0 |
-| Total | 114.1 | 118.5 | 115.0 | 119.4 | 114.8 | 119.3 |
+| Total | 115.1 | 119.5 | 115.9 | 120.4 | 115.6 | 120.1 |
 | Limit | 119.2 | 136.0 | 120.1 | 136.7 | 119.8 | 124.4 |
 
-The mends cost the base 0.8 mW at 75 MHz (+0.7% on release 4.0's 113.3 mW). The flops
-take 0.4 mW more (12,868 against 11,536), the clock gates 0.3 mW (1,819 copies on
-`core_clk` against 1,714) and the tree 0.5 mW, while other logic takes 0.3 mW less. The
-sixteen segment FIFO records, the write awaiting count and the output side's ring
-division load only at segment applications and B responses, so most of the new flops
-stand behind closed gates in the workload. Every configuration stays under its limit,
-the derivative by 5.0 mW at 75 MHz and 5.1 mW at 80 MHz. Against revision B, the
-derivative's gates take 4.5% more (1,935 copies) and its other logic 3.0% less, since it
-carries no ECO cone and no ECO repairs.
+Release 5.1 costs the base 1.0 mW at 75 MHz against release 5.0's 114.1 mW (+0.9%).
+The flops take 0.1 mW more (12,907 against 12,868), the clock gates 0.3 mW (1,977
+copies on `core_clk` against 1,819; the gate-copy step gives each copy a few nearby
+flops, so the count follows the placement), the tree 0.3 mW and other logic 0.3 mW.
+Every configuration stays under its limit, the derivative by 4.2 mW at 75 MHz and
+4.3 mW at 80 MHz.
 
 <img src="doc/images/mseq_gates.png" alt="Clock gates" width="600">
 
@@ -155,37 +147,37 @@ to each of its flops.
 
 ## Targets and results
 
-Figures are sign-off's, from the whole runs of `make signoff` in run 37, with extracted
+Figures are sign-off's, from the whole sign-off runs of run 38, with extracted
 parasitics and 5% derates, unless a row says otherwise. The project's own checks ran in
-the same `make signoff`. Both grades judge the same layout of each revision and of the
+the same release run. Both grades judge the same layout of each revision and of the
 derivative. The derivative takes revision B's budgets.
 
 | Target | Specification | Base, 75 MHz | Base, 80 MHz | Revision B, 75 MHz | Revision B, 80 MHz | Derivative, 75 MHz | Derivative, 80 MHz | Source |
 |---|---|---|---|---|---|---|---|---|
-| Setup at ss_100C_1v60 | met, with the grade's and revision's budgets | +1.583 ns | +0.750 ns | +0.605 ns | +0.228 ns | +0.468 ns | +0.091 ns | sign-off |
-| Setup margin at 75 MHz, revision B and the derivative | +0.15 ns | | | +0.605 ns | | +0.468 ns | | sign-off goal |
-| Hold at ff_n40C_1v95, both modes | met | +0.113 ns | +0.113 ns | +0.113 ns | +0.113 ns | +0.121 ns | +0.121 ns | sign-off |
-| Setup and hold in the flow's own timing, both modes, ss and ff | no negative end | +0.460 ns setup, +0.127 ns hold, against revision B's 80 MHz budgets, which bind every path tighter | same layout | +0.212 ns setup, +0.039 ns hold, at 80 MHz | same layout | +0.177 ns setup, +0.114 ns hold, at 80 MHz | same layout | the flow's final reports |
+| Setup at ss_100C_1v60 | met, with the grade's and revision's budgets | +1.305 ns | +0.472 ns | +0.607 ns | +0.230 ns | +0.453 ns | +0.076 ns | sign-off |
+| Setup margin at 75 MHz, revision B and the derivative | +0.15 ns | | | +0.607 ns | | +0.453 ns | | sign-off goal |
+| Hold at ff_n40C_1v95, both modes | met | +0.113 ns | +0.113 ns | +0.113 ns | +0.113 ns | +0.099 ns | +0.099 ns | sign-off |
+| Setup and hold in the flow's own timing, ss and ff | no negative end | +0.23 ns setup, +0.16 ns hold, against revision B's 80 MHz budgets, which bind every path tighter | same layout | +0.203 ns setup, +0.057 ns hold, both modes, at 80 MHz | same layout | +0.13 ns setup, +0.18 ns hold, at 80 MHz | same layout | the flow's final reports |
 | AXI4 master budget, in and out | 6.0, 5.625, 7.3, 6.844 ns | met | met | met | met | met (7.3 ns) | met (6.844 ns) | sign-off (port budgets) |
 | Sample output budget | 5.3, 4.969, 6.7, 6.281 ns | met | met | met | met | met (6.7 ns) | met (6.281 ns) | sign-off (port budgets) |
 | Sample input, register port, shift | 5.3 or 4.969 ns; 16 ns; 40% | met | met | met | met | met | met | sign-off (port budgets) |
 | Slew and load limits, clock-pin slew at tt under 150 ps | met | met | met | met | met | met | met | sign-off electrical and clocks |
-| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.05 ns | 3.493 ns | same layout | 3.495 ns | same layout | 3.511 ns | same layout | `make check-clock-tree` |
-| Sink window at ss | at most 0.6 ns | 0.319 ns | same layout | 0.320 ns | same layout | 0.401 ns | same layout | `make check-clock-tree` |
-| Utilization (cells, taps, macros over the notched core) | 46%; the floorplan check passes 42.0 to 46.5% | 46.35% | same layout | base placement | same layout | 46.61% placed, 46.82% final (rectangular core): missed, in `signoff/pending` | same layout | floorplan check |
-| Scan | eight chains, every flop in one | 12,868 flops in 8 chains | same | the same chains | same | 12,868 flops in 8 chains | same | floorplan check, scan shift |
+| Core insertion delay at ss (register, spare flop and SRAM clock pins) | 3.5 ns within 0.05 ns | 3.527 ns | same layout | 3.528 ns | same layout | 3.547 ns | same layout | `make check-clock-tree` |
+| Sink window at ss | at most 0.6 ns | 0.322 ns | same layout | 0.324 ns | same layout | 0.351 ns | same layout | `make check-clock-tree` |
+| Utilization (cells, taps, macros over the notched core) | 46%; the floorplan check passes 42.0 to 46.5% | 46.40% | same layout | base placement | same layout | 46.60% placed, 46.84% final (rectangular core): missed, in `signoff/pending` | same layout | floorplan check |
+| Scan | eight chains, every flop in one | 12,907 flops in 8 chains | same | the same chains | same | 12,907 flops in 8 chains | same | floorplan check, scan shift |
 | Spare pool | 60 clusters, all free | 60 clusters, 900 cells, none in use | same | the same, in place | same | 60 clusters, 900 cells, none in use | same | `mseq_spares.csv` of `make views` |
 | Outline (die area, width, height), pin sides and order | 8,169,600 um2, 2,960 um, 2,760 um | met | met | met, frozen tree and pins | met | 7,296,000 um2, 2,400 um, 3,040 um; met, own pin check | met | sign-off goals and frozen, own pin check |
 | Static IR drop per rail, 5 mW per SRAM | 3% | 0.039% | 0.040% | 0.039% | 0.040% | 0.039% | 0.040% | sign-off, fed at the met5 pins |
-| Workload power at tt | 119.2, 136.0, 120.1, 136.7 mW at most (base, revision B) | 114.1 mW | 118.5 mW | 115.0 mW | 119.4 mW | 114.8 mW (limit 119.8) | 119.3 mW (limit 124.4) | sign-off (estimate) |
-| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | | | 1.56% (455, 103, 135, 79) | same layout |  |  | sign-off goal |
+| Workload power at tt | 119.2, 136.0, 120.1, 136.7 mW at most (base, revision B) | 115.1 mW | 119.5 mW | 115.9 mW | 120.4 mW | 115.6 mW (limit 119.8) | 120.1 mW (limit 124.4) | sign-off (estimate) |
+| Disturbance against the base (cells added, removed, resized, moved) | at most 5% | | | 1.58% (470, 117, 140, 63) | same layout |  |  | sign-off goal |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | clean | sign-off |
 | Liberty models against flat timing, every port bit, setup and hold, three corners | model never more than 10 ps better | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | 0 misses | `make check-models` |
 | Throughput, input and output | 4.0 samples per cycle each | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | 4.0 and 4.0 | bench run workload at each grade's period |
 | Full rate up to a read latency of | 24 x NUM_TAGS - 1 (647) cycles | 647 cycles | same | same RTL | same | same RTL | same | bench run tag_limit |
-| Standard cells | about 35,000 | 34,032 after synthesis | same netlist | same netlist | same | same netlist | same | synthesis at 12.5 ns, NUM_TAGS 27 |
-| Gcell edges over the routing reserve, every net routed again | none at the west mouth | 8 edges (11 tracks), all in the read band, 0 at its west mouth | same layout | 9 edges (12 tracks), 8 in the read band, 0 at its west mouth | same layout | 5 edges (7 tracks), none in the north band where the AXI data buses enter, 4 at the read band's west mouth | same layout | `make congestion` |
-| Coverage, lines and branches | 90% | 98.9% and 98.5% | 98.9% and 98.5% | same bench | same bench | same bench | same bench | sign-off |
+| Standard cells | about 35,000 | 34,080 after synthesis | same netlist | same netlist | same | same netlist | same | synthesis at 12.5 ns, NUM_TAGS 27 |
+| Gcell edges over the routing reserve, every net routed again | none at the west mouth | 3 edges (3 tracks), 2 in the read band, 0 at its west mouth | same layout | 2 edges (2 tracks), 1 in the read band, 0 at its west mouth | same layout | 7 edges (7 tracks), none in the north band where the AXI data buses enter, none in the read band | same layout | `make congestion` |
+| Coverage, lines and branches | 90% | 98.9% and 98.6% | 98.9% and 98.6% | same bench | same bench | same bench | same bench | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | same bench | same bench | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off |
 | Every bench run on the final netlist, four-state and Verilator | pass | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | 17 of 17 four-state, 15 of 15 in Verilator, states agree to the sample data load | same netlist | `make signoff` |
 | Aligner indices below the arrays' size | proved | proved, 11 lines | same RTL | same RTL | same RTL | same RTL | same RTL | `make check-align-index` |
@@ -199,8 +191,8 @@ We timed release 3.0's final layouts at 83.3 MHz (12.0 ns), with every `core_clk
 at the same share of the cycle as at 75 MHz, at ss with sign-off's parasitics (`make
 grade-analysis`, run 33; the tables are in [runs/33_grade_next.md](runs/33_grade_next.md)).
 No layout was built for it, the derivative was not timed at it, and the analysis was
-not run again on release 5.0's layouts, whose 80 MHz slacks differ (+0.750 ns base,
-+0.228 ns revision B).
+not run again on release 5.0's or 5.1's layouts, whose 80 MHz slacks differ (+0.472 ns
+base, +0.230 ns revision B on release 5.1's).
 
 | | Base | Revision B |
 |---|---|---|
@@ -230,7 +222,7 @@ with the period; hold, shift mode and the register port do not.
 
 ## RTL freeze
 
-The RTL was frozen at commit a407cf1 and changed four times after that. The first change
+The RTL was frozen at commit a407cf1 and changed five times after that. The first change
 was for a stated requirement: a read tag freed at its RLAST handshake is named in the AR
 register on the same edge, so that full rate holds to 24 x NUM_TAGS - 1 cycles of read
 latency (design review rows A2 and C1 to C10). The second fixes the wrap of the 48-bit
@@ -243,8 +235,10 @@ another cycle; `make equiv-rtl13` proved that RTL equal to release 1.3's (run 30
 fourth change, in release 5.0, mends eight defects that a self-checking run against the
 interface specification found at the ports (run 36), each with a bench test. It changes
 the function of six units, so `make equiv-rtl13` now proves only the other six against
-release 1.3's RTL, and the six against their own synthesis. Sign-off's equiv and rtl
-checks and the project's own equivalence prove the netlists against the present RTL.
+release 1.3's RTL, and the six against their own synthesis. The fifth change, in
+release 5.1, mends two more defects found the same way (run 38), in the aligner and the
+scheduler, which were among those six. Sign-off's equiv and rtl checks and the
+project's own equivalence prove the netlists against the present RTL.
 The outline that 46% gives is the one in use: a 2,960 x
 2,760 um die with a 1,000 x 800 um notch at the northeast corner, whose inner corner is
 at (1,960, 1,960) um, and a core 10 um inside every edge. The specification's limits
@@ -254,7 +248,9 @@ Releases 3.0 and 4.0 changed no RTL. The 80 MHz grade closed by synthesis, place
 repair at 12.5 ns alone (run 32), and the derivative by its floorplan (run 34). Release
 5.0's RTL closed both grades on all three layouts with the same flow, after two fixes to
 its stages: the antenna stage's further rounds of diodes (run 36) and a root buffer at
-the clock pin where the tree step added none (run 37).
+the clock pin where the tree step added none (run 37). Release 5.1's RTL closed them
+after two more: the root delay stage takes a root buffer out where the routed tree
+overshoots, and revision B's decomposition pads its added cells (run 38).
 
 ## What is closed and what is open
 
@@ -276,6 +272,11 @@ Closed:
   release 2.1's RTL at both periods in both simulators and passes on the mended RTL
   (run 36). Each block is checked against the lap and burst that the output side
   computes for its beat.
+- The two defects of release 5.0 found the same way (another burst's block served after
+  a stretch of late beats, and a passed request read when the request after it was
+  dropped), each mended at its cause and each with a bench test that fails on release
+  5.0's RTL at both periods in both simulators and passes on the mended RTL (run 38).
+  A discard bound on every AR now checks the four-cycle rule in every bench run.
 - Each hold arm of a gated register group that `make check-gated-branches` lists is
   proved unreachable (review row R34).
 - A long hold of the last beats while a read waits: run held_responses holds back the
@@ -294,33 +295,36 @@ Closed:
   budgets, and the next grade analysed on the final layouts (runs 32 and 33).
 - The aligner's entry indices proved below the arrays' size whenever a write takes place
   or a read's value is stored (`make check-align-index`, row R42).
-- Core clock tree at 3.493 ns mean insertion and a 0.319 ns window at ss, over register,
-  spare flop and SRAM clock pins, with the 1,819 gate copies given apart and every
-  register clock pin under 150 ps of slew at tt; the derivative's at 3.511 ns and 0.401
-  ns (run 37).
+- Core clock tree at 3.527 ns mean insertion and a 0.322 ns window at ss, over register,
+  spare flop and SRAM clock pins, with the 1,977 gate copies given apart and every
+  register clock pin under 150 ps of slew at tt; the derivative's at 3.547 ns and 0.351
+  ns (run 38).
 - The root delay stage reads the routed mean as the tree check does, by running the
-  check, and aims at 3.5 ns on every layout, adding a root buffer at the clock pin
-  where the tree step added none: the stage and the check agree on the base (3.493 ns)
-  and the derivative (3.511 ns) (review row R46, run 37).
+  check, and aims at 3.5 ns on every layout: it resizes the last two root buffers, adds
+  one, adds one at the clock pin where the tree step added none, or takes the last one
+  out where the routed tree overshoots. The stage and the check agree on the base (3.527
+  ns, one of three root buffers taken out) and the derivative (3.547 ns) (review row
+  R46, run 38).
 - The rectangular derivative at both grades: its own floorplan, pins and macro
   placement from the data flow, reviewed before placement (rows D1 to D5), closed at
   placement and global route (rows D6 and D7, run 34), with the project's own checks,
   all but its utilization since release 5.0 (under Open), and SIGNOFF PASS at both
-  grades, lock and record included (runs 35 and 37), and the whole `--release` runs on
-  release 4.0's layout (run 35).
+  grades, lock and record included (runs 35, 37 and 38), and the whole `--release` runs
+  on release 4.0's layout (run 35).
 - The read band's west mouth: no gcell edge over the routing reserve there in either
-  revision, routed again from scratch (review row R23, run 37; revision B's one edge of
-  release 3.0 is gone).
+  revision, routed again from scratch (review row R23, run 38). Revision B's
+  decomposition pads the cells it adds, without which it left 12 edges there on release
+  5.1's base.
 - A pool of 60 spare clusters in both revisions (900 cells), placed with the design,
   reset, clocked by the core tree and in the scan chains, listed with the views, all
   free.
-- Every layout from one `make signoff` on a clean checkout beside the locked copies,
-  finished by hand after it stopped at the gate-level deposit list, with the project's
-  own checks on each, and all six configurations SIGNOFF PASS with the lock and record
-  checks (run 37).
+- Every layout from a clean checkout beside the locked copies, by the recipe of `make
+  signoff` run step by step, with the project's own checks on each and the six
+  sign-off runs (run 38; the steps, the two flow fixes and the steps repeated after them
+  are listed in the run record).
 - Revision B as a scripted ECO on the base's routed database, made again on release
-  5.0's base by the same scripts: pins moved in order to the south edge's east half, the
-  R channel's cone decomposed on the tag release (43 bank timer bits), setup repaired on
+  5.1's base by the same scripts: pins moved in order to the south edge's east half, the
+  R channel's cone decomposed on the tag release (50 bank timer bits), setup repaired on
   extracted wires, clock tree unchanged and logic proved equal.
 - The Liberty models of both revisions agree with flat timing at every port bit and
   corner within 10 ps at both grades, used with the model constraints that the views
@@ -339,19 +343,19 @@ Closed:
 
 Open:
 
-- The derivative misses the 46% utilization target with release 5.0's RTL: 46.61% at
-  placement and 46.82% final, over the floorplan check's ceiling of 46.5%. The mends add
-  about 0.07 mm2 of cells, mostly the segment FIFO's sixteen records that a READ_LEAD of
-  4,095 beats needs, and the 2,400 x 3,040 um outline that the specification fixes for
+- The derivative misses the 46% utilization target since release 5.0's RTL: 46.60% at
+  placement and 46.84% final, over the floorplan check's ceiling of 46.5%. Release 5.0's
+  mends added about 0.07 mm2 of cells, mostly the segment FIFO's sixteen records that a
+  READ_LEAD of 4,095 beats needs (release 5.1's add 39 flops), and the 2,400 x 3,040 um outline that the specification fixes for
   the derivative stays inside the band only up to about 0.606 mm2 of cells; the
   present content would need a die of about 3,060 um. The miss stands in
   `signoff/pending`, and the floorplan check prints it as OPEN (it fails if the listed
   check passes). The derivative is therefore not signed off on this target. The base
-  gives 46.35%.
+  gives 46.40%.
 
 - Sign-off's frozen logic item admits only sizes, buffers, inverter pairs, cloned gates
   and pin swaps. Revision B lists the bank timer bits behind its decomposition under
-  its frozen exceptions (`u_sched.bank_timer*`, 43 bits on release 5.0's base); their
+  its frozen exceptions (`u_sched.bank_timer*`, 50 bits on release 5.1's base); their
   next state is proved by sign-off's equiv and rtl checks and by `make equiv-revb`, not by
   the frozen check (review row R6). The set follows the timing of each base, so the exceptions follow the ECO's
   `decompose_registers.txt`, and an exception that matches no change fails.
@@ -373,7 +377,7 @@ Open:
   either way. A bounded induction over the stepper and the scheduler, run outside the
   repository under those conditions, found no difference; that the trajectory unit
   meets them rests on reasoning (run 36).
-- Branch coverage leaves seven branches. `rtl/mseq_sched.sv:317` and
+- Branch coverage leaves seven branches. `rtl/mseq_sched.sv:335` and
   `rtl/mseq_stepper.sv:94` are proved unreachable but can't be left out, because
   sign-off matches an exclusion by the line's text and the same text stands on a covered
   line. `rtl/mseq_traj.sv:110` needs a burst count past 2^47, which only burst_wrap
@@ -382,7 +386,7 @@ Open:
   and `rtl/mseq_stepper.sv:174` a delay that wraps the 24-bit burst field, all above
   the maximum delay, and `rtl/mseq_stepper.sv:414` a gap without positions across more
   than 16 applications (4,352 beats or more); no run makes these. Sign-off's runs reach
-  98.9% of the lines and 98.5% of the branches.
+  98.9% of the lines and 98.6% of the branches.
 - held_responses, which reaches the AR-wait check and holds the last beats back, runs
   outside design.json, which allows twelve runs, so sign-off's mutant and coverage
   checks don't use it; CI runs it with its bad design cases, and `make signoff` on both
@@ -416,11 +420,11 @@ Open:
   B's frozen comparison with the base excepts `ddr_arlen[3]`, which only loses a moved
   neighbour in that order; the project's pin check holds every pin in place.
 - The derivative's layout, with every net routed again from scratch (`make
-  congestion`), has 5 gcell edges over the routing reserve (7 tracks), none in the north
-  band where both AXI data buses enter: 4 at the read band's west mouth and 1 elsewhere,
-  one or two tracks each. The layout as routed passes sign-off's routing, DRC and LVS
-  checks, and the specification's target for the derivative names only the AXI bands,
-  so no further layout was built for them.
+  congestion`), has 7 gcell edges over the routing reserve (7 tracks), none in the north
+  band where both AXI data buses enter and none in the read band, one track each. The
+  layout as routed passes sign-off's routing, DRC and LVS checks, and the
+  specification's target for the derivative names only the AXI bands, so no further
+  layout was built for them.
 - The four-state reset check runs on the synthesized netlist, which the derivative
   shares with the revisions; the derivative's final netlist runs every bench run in the
   four-state simulator and Verilator.
@@ -431,8 +435,10 @@ Open:
 - The root delay stage now reads the mean by running the tree check in an open timer on
   a DEF of its session, which doubles the routing stage's time (about 1.2 min more). The
   cause of the router's extraction offset on the clock nets is measured, not removed.
-- `signoff run --release` was not run on release 5.0's layouts; its sign-off runs are
-  the whole runs of `make signoff` (run 37).
+  Its finest step is a pair of buffer sizes, and the base lands 0.027 ns above 3.5 ns,
+  the derivative, without root buffers, 0.047 ns above, both inside the check's 0.05 ns.
+- `signoff run --release` was not run on release 5.1's layouts; its sign-off runs are
+  the whole runs of the release run (run 38).
 - Sign-off's timing reports keep five paths of each path group, so the committed
   excerpts add the worst ten setup ends timed again from sign-off's parasitics by the
   project's script (row R44).
